@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and again later
+from the requirements and the plan alone. Each finding below is a concrete failing case worked through the plan, with
+its severity, the fix now in the specification, and the test or run that covers it. Findings R1 to R11 come from the
+first review and N1 to N5 from the second. The status column says what has been run; a finding whose test has not
+run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A (128,120) word leaves too few bits for a 128-bit IPv6 address and a lease: a DAD NS for 2001:db8::10 stored
+       without 8 bits lets the host send from 255 other addresses, and an 8-day lease wraps an 18-bit field.
+     - high
+     - Word 0 holds the key and flags, a 32-bit expiry in seconds from the core reset and address bits 127:120; word 1
+       holds bits 119:0. Leases of 2^31 s or more are static.
+     - Bench runs ``nd`` (bindings that differ only in bits 127:120 and in bits 7:0) and ``lease`` (8-day and
+       infinite leases)
+   * - R2
+     - A scrub or ECC retire decided from a stale read restores a binding that a RELEASE has just retired, or erases
+       one that was just learned.
+     - high
+     - Corrections and ECC retires are decided after forwarding and never for a forwarded way; a newer write to the
+       same slot cancels a queued one; INJECT plants errors.
+     - Bench run ``ecc`` (errors in the slot being learned and in the slot being retired, read in between)
+   * - R3
+     - A header is accepted after the core has been reset, and the headers in flight never get a verdict.
+     - high
+     - hdr_ready falls before the core enters reset; the clk_pkt side keeps the tags in flight and answers each with
+       a RESET verdict.
+     - Bench runs ``reset_core`` and ``reset_min`` (each phase, one verdict per accepted header)
+   * - R4
+     - A clk_pkt reset between the beats of a DHCP frame lets the core join the next one-beat header to the cut frame
+       as its third beat, so a spoofed frame escapes the check.
+     - high
+     - rst_pkt_n is synchronized into clk_core and clears capture, beat state and headers in flight; every beat
+       crosses with a first-beat bit.
+     - Bench run ``reset_pkt_apb`` (reset between DHCP beats, then a spoofed one-beat frame)
+   * - R5
+     - In shift mode the clock gates' SE is 1 and OpenSTA passes no edge through them, so a flow SDC with scan_en set
+       leaves the gated registers untimed for hold while sign-off times them.
+     - high
+     - The flow's SDC leaves scan_en and test_mode free; only the sign-off modes set them.
+     - First full sign-off run, shift-mode hold at the fast corner (not run yet)
+   * - R6
+     - 23 hosts send DISCOVER together at power-up; a 16-entry transaction table loses 7 exchanges, and 16 unanswered
+       DISCOVERs from one port fill it for good.
+     - high
+     - 48 entries, two per port, replaced within the port, freed by ACK, NAK or a programmable timeout; an ACK without
+       a transaction raises an event; lost exchanges are counted.
+     - Bench run ``dhcp`` (24 concurrent exchanges, a DISCOVER flood, a timeout, an ACK without a transaction)
+   * - R7
+     - With one candidate slot per way and no relocation, learns fail from about 950 bindings of 2,048.
+     - medium
+     - Bounded random-walk relocation; the specification states the capacity measured by the model.
+     - model/capacity.py and bench run ``capacity``
+   * - R8
+     - Half-cycle paths from the central logic to the far macro sites fail at the slow corner.
+     - medium
+     - A positive-edge column stage in each site's channel, so the half-cycle path stays inside the site.
+     - Placed timing at SS, worst macro-input paths listed in the run record
+   * - R9
+     - After an ACK, the client's ARP probe (sender IP 0.0.0.0) is dropped, so a conflicting host is never found and
+       the client never sends DECLINE.
+     - medium
+     - ARP probes and DAD NS pass when the key matches a binding.
+     - Bench run ``dhcp`` (probe, conflict reply, DECLINE)
+   * - R10
+     - Cell area and the table's cell count were underestimated, so the die and the WAYS choice move.
+     - medium
+     - Budgets restated; WAYS is chosen from the first synthesis by the requirements' rule, and the array has a
+       WAYS = 3 arrangement.
+     - Cell counts of the first synthesis and the floorplan's utilization, in the run record
+   * - R11
+     - The phase-rule reason for the hold multicycle on the capture registers is false in shift mode.
+     - medium
+     - The multicycle is in the func SDC only; in shift those paths are repaired.
+     - Shift-mode timing of the first full run (not run yet); the phase-0 assertion in every bench run
+   * - N1
+     - With ND learning on, one DAD NS from port 7 for an address bound to the host on port 5 installs a binding at
+       once, so port 7 can then send from that address.
+     - high
+     - A DAD NS is only recorded as pending; a neighbor advertisement for the target from another host removes the
+       entry, and it is installed only when the detection time runs out.
+     - Bench run ``nd``; model tests
+   * - N2
+     - A RELEASE or renewal that arrives while a relocation has copied a binding updates only one of the two copies.
+     - high
+     - Retire and renew act on every way that holds the binding, and each move rechecks its source and destination
+       with forwarding before it writes.
+     - Bench run ``capacity`` (release and renewal during relocations)
+   * - N3
+     - rst_core_n's clk_pkt synchronizer asserts asynchronously into clk_pkt logic that keeps running, so some of its
+       flops may see the reset a cycle later than others and a header can get two verdicts or none.
+     - high
+     - rst_core_n is synchronized on both edges by two clk_pkt flops, hdr_ready falls first, and the core is reset
+       from a clk_pkt register one cycle later; other cross-domain resets are synchronized alike.
+     - Bench runs ``reset_core`` and ``reset_min``
+   * - N4
+     - A learn whose relocation fails after the verdict has left can no longer be punted, and a 128-bit event record
+       has no room for the key, lease and address that software needs to install the binding itself.
+     - medium
+     - Every event is two records written together: key, lease and address bits 127:120 in the first, address bits
+       119:0 in the second; an event that does not fit whole is counted.
+     - Bench runs ``capacity`` and ``events``; model tests
+   * - N5
+     - A NAK carries no address, so a retire by yiaddr finds nothing and a retire by key drops the host's other
+       bindings.
+     - medium
+     - The transaction records the requested address (option 50, else ciaddr), and a NAK retires exactly that one.
+     - Bench run ``dhcp`` (NAK with a second binding under the same key)

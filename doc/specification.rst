@@ -1,0 +1,352 @@
+Gesso-ABI specification
+=======================
+
+Gesso-ABI is the address-binding inspection unit of a 24-port automotive Ethernet switch (4x25G, 12x10G and 8x1G).
+One unit serves every port. It receives the first 128 bytes of each frame from the ingress pipeline, decides whether
+the sender is bound to its MAC address, IP address, port and VLAN, and returns a 16-bit verdict. It learns and retires
+bindings by snooping DHCP and IPv6 neighbor discovery, rate-limits ARP, ND and DHCP per port, and queues binding events
+for software, which reads them over APB beside the configuration registers.
+
+The block is one flat level, ``gesso_abi``, built in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks. What the
+ports and registers show is specified in the interface document (Gesso-ABI interface). This document covers how the
+block is built and why its sizes and margins are what they are.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Role
+   * - clk_core
+     - 1171.875 MHz
+     - 853.333 ps
+     - Parser, hash, table, check and learn, decisions
+   * - clk_pkt
+     - 390.625 MHz
+     - 2560 ps
+     - Header link; exactly clk_core / 3, from the same PLL, rising edges aligned
+   * - clk_apb
+     - 100 MHz
+     - 10 ns
+     - APB; asynchronous to both
+
+The SDC declares clk_pkt as clk_core divided by three on its own port, so the two are timed as one family at exactly
+3:1. Paths between clk_apb and that family are bounded by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. Setup uncertainty is 3% of each period (25.6, 76.8 and 300 ps) and hold uncertainty 10 ps.
+Cells and nets are derated 5% early and late, and the SRAM instances, whose Liberty is a single typical view, 10%.
+
+There are two modes. In ``func`` scan_en and test_mode are 0. In ``shift`` both are 1 and every clock port runs at
+100 MHz with 300 ps of setup uncertainty. The flow's own SDC leaves scan_en and test_mode free, so that the timing
+repair sees the shift paths through the clock gates as well, and only the sign-off modes fix them by case analysis.
+
+Phase and the transfer between clk_pkt and clk_core
+---------------------------------------------------
+
+Each clk_pkt cycle holds three clk_core cycles, called phases 0, 1 and 2; phase 0 starts on the clk_pkt edge. The core
+knows the phase from a toggle flop in the clk_pkt domain, sampled in clk_core, and never from a free-running counter
+of its own, so the phase stays right across resets.
+
+A beat (1,024 bits of data, 64 of metadata, valid, last and a first-beat bit) is registered in clk_pkt at the west
+edge and taken by clock-gated clk_core registers at the end of phase 0, one core cycle after the clk_pkt edge that
+launched it. The core never loads them on the edge that launches them, so the same-edge hold check on these registers
+is false, and the func SDC relaxes it with ``set_multicycle_path -hold 1`` on exactly these register groups. An
+assertion in the transfer unit, which every bench run evaluates, shows that the capture enable is high only in phase 0.
+In shift the clock gates pass every edge and the reason does not hold, so those paths are repaired like any other.
+Setup stays single-cycle (853 ps). The verdict goes back the same way: its clk_core register changes only at the end
+of phase 1, and the clk_pkt output register takes it at the next clk_pkt edge, two core cycles later.
+
+Pipeline
+--------
+
+A header moves through the core in fixed steps locked to the phase, so every one-beat header has the same latency.
+Cycle numbers count clk_core cycles from the clk_pkt edge E that accepts the header's last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Phase
+     - Step
+   * - E
+     - 0
+     - Beat in the clk_pkt input registers
+   * - E+1
+     - 1
+     - Beat in the clk_core capture registers
+   * - E+2, E+3
+     - 2, 0
+     - Parser, two stages; at E+3 the header is issued (hdr_issue)
+   * - E+4
+     - 1
+     - Hash: WAYS indices registered; check read requested
+   * - E+5
+     - 2
+     - Column stage; negative-edge macro input registers at mid-cycle
+   * - E+6
+     - 0
+     - Macro read (check slot)
+   * - E+7
+     - 1
+     - Read registers
+   * - E+8
+     - 2
+     - ECC correction
+   * - E+9
+     - 0
+     - Compare with forwarding: key_hit, address_hit; DHCP options ready
+   * - E+10
+     - 1
+     - Decision; verdict enters the clk_core verdict register at the end of this cycle
+   * - E+12
+     - 0
+     - Verdict in the clk_pkt output register
+
+The verdict therefore leaves 4 clk_pkt cycles after the last beat, against the requirement of 7, and the ingress
+buffer's depth of 7 is never reached. The DHCP option walker has the six core cycles between the issue and the
+decision for the third beat, at two options per cycle. Up to five headers are in flight at full rate, under the limit
+of eight that hdr_ready enforces.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Job
+   * - Header receiver
+     - clk_pkt
+     - Valid/ready/last link, input registers, hdr_ready, tags in flight, reset verdicts, verdict output registers
+   * - Transfer
+     - both
+     - Phase tracking, beat capture, verdict return
+   * - Parser
+     - clk_core
+     - Class, VLAN tag, field extraction, length checks
+   * - DHCP option walker
+     - clk_core
+     - Options 53, 50 and 51 in the third beat
+   * - Hash
+     - clk_core
+     - WAYS 9-bit indices from the 65-bit key, one key per core cycle
+   * - Binding table
+     - clk_core
+     - 4 x WAYS macros, SEC-DED, column stages, negative-edge macro registers, initialization
+   * - Check and learn
+     - clk_core
+     - Slot schedule, compare, forward buffer, learn and retire, relocation, aging and scrub, software commands
+   * - Inspect
+     - clk_core
+     - Decision rules, 72 token buckets, 48 DHCP transactions, 8 ND pending entries, lease clock, verdict, event merge
+   * - Event queue
+     - clk_core, clk_apb
+     - Event records in two 128x64 two-clock macros, Gray pointers
+   * - APB
+     - clk_apb, clk_core
+     - APB3 slave, request/acknowledge bridge to the core registers, interrupt
+   * - Reset control
+     - all
+     - Reset synchronizers and the resets that cross domains
+
+Table slots
+-----------
+
+Each clk_pkt cycle gives the table three slots. The check read serves the header issued in that cycle. The learn read
+serves, in this order, the learn queue, a relocation move, a software command, and the aging and scrub walk. The one
+write slot serves installs, renewals, retires, relocation moves, aging retires, scrub write-backs and ECC retires. A
+slot is named by the phase in which its macro access happens: the check read accesses the macros in phase 0, the learn
+read in phase 1 and the write in phase 2.
+
+Learn versus check. A write decided in one core cycle must be seen by every read whose compare stage comes in the next
+cycle or later. Reads return several cycles before the write reaches the macro, so the compare stage takes each way's
+entry from a forward buffer of the last decided writes: each entry's slot (way and index) is compared with the slot
+that was read, and the newest match replaces the way's data. The compare and the select fit one 853 ps cycle. The learn
+decision uses the same forwarded view, so two learns in flight never pick the same free way. ECC corrections and ECC
+retires are decided after forwarding, and never for a way whose data came from the forward buffer. A queued write is
+cancelled when a newer write to the same slot is decided, so a scrub never restores a retired binding or erases a new
+one.
+
+Binding words, ECC and hash
+---------------------------
+
+A binding is 256 bits, two 128-bit words, each a (128,120) SEC-DED codeword.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 0
+     - Valid
+   * - 0
+     - 1
+     - Static (never expires)
+   * - 0
+     - 2
+     - Family (0 IPv4, 1 IPv6)
+   * - 0
+     - 4:3
+     - Origin (0 DHCP, 1 ND, 2 software)
+   * - 0
+     - 9:5
+     - Port
+   * - 0
+     - 21:10
+     - VLAN
+   * - 0
+     - 69:22
+     - MAC
+   * - 0
+     - 101:70
+     - Expiry, in seconds of the lease clock
+   * - 0
+     - 109:102
+     - Address bits 127:120
+   * - 1
+     - 119:0
+     - Address bits 119:0 (IPv4 in 31:0)
+
+Each word is stored with its 120 data bits in 119:0, the seven Hamming check bits in 126:120 and an overall parity bit
+in 127. Data bit j takes Hamming position p(j), the (j+1)-th integer from 3 upward that is not a power of two. Check
+bit k is the XOR of the data bits whose position has bit k set, and the parity bit makes the XOR of all 128 bits zero.
+A non-zero syndrome with wrong parity is a single error at the syndrome's position; a non-zero syndrome with right
+parity is a double error. A word of all zeros is a valid codeword, which the initialization relies on.
+
+The 32-bit expiry counts seconds from the core reset, which the lease clock cannot wrap in service (136 years). A lease
+of 2^31 s or more, and the infinite lease, are stored as static.
+
+Way w's index is an H3 hash of the key: the XOR of the rows H[w][i] for the key bits i that are 1. The 65 rows of 9 bits
+per way come from a fixed xorshift32 sequence seeded per way; model/gen_hash.py writes them into rtl/abi_hash_pkg.sv.
+
+Relocation
+----------
+
+With one candidate slot per way and no relocation, an install fails with a probability equal to the product of the
+fill of its WAYS slots, and the first failure comes near 950 bindings of 2,048. We therefore relocate: when all
+candidate slots of a key are full, the learn engine moves an occupant to another of that occupant's own ways, through
+the same forward buffer, in a random walk of at most 16 moves using idle learn-read and write slots. A move always
+writes the copy before the original is overwritten, and rechecks that its source and destination still hold what it
+expects, so no binding is ever absent and a concurrent retire or renewal updates every copy. Only a failed walk
+reports LEARN_FAIL.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+   * - Binding table
+     - fakeram_256x128 (16.72 x 84 um)
+     - 4 x WAYS
+     - Way w, bank (index bit 8), word 0 or 1
+   * - Event queue
+     - fakeregfile_128x64 (8.36 x 33.6 um)
+     - 2
+     - Record bits 63:0 and 127:64, written on clk_core, read on clk_apb
+
+Every macro address, data, enable and write pin is driven from a negative-edge flop beside the macro, so the macro's
+50 ps hold requirement is met by half a cycle rather than by hold buffers. Each column's channel also holds a
+positive-edge stage for address, enables and write data one cycle earlier, so the half-cycle path never leaves its
+site (about 90 um at most) and ECC encoding is never on it. The half-cycle budget is 426.7 ps less 25.6 ps of
+uncertainty, about 50 ps of clock-to-output and the macro's 50 ps setup, which leaves about 300 ps for wire inside the
+site. The read data is taken by positive-edge flops: the macro's 218 ps clock-to-output, with its 10% derate, leaves
+about 550 ps for the wire and the bank select.
+
+The event queue holds 128 records in two fakeregfile_128x64 macros side by side. Write and read pointers cross as Gray
+codes through two-flop synchronizers. The platform's shipped simulation model of this macro has the wrong ports, so
+macros/fakeregfile_128x64.sv is our own.
+
+Floorplan
+---------
+
+The outline is rectangular with the west edge 1.6 times the north edge, sized so that standard cells, taps and macros
+fill 52% of the core at the floorplan. The macros take 16 x 1,404.5 + 2 x 280.9 = 23,034 um2 at WAYS = 4. With the
+plan's estimate of 6,900 um2 of cells and taps, the core is (23,034 + 6,900) / 0.52 = 57,565 um2, which is 190 x 304 um.
+The flow recomputes the outline from the synthesized area by the same formula.
+
+- West strip, about 47 um wide: the header pins, the clk_pkt input registers, the capture registers, the parser and
+  the option walker. The 1,112 west pins spread along the whole edge in byte order on M4 and M6, with valid, last,
+  ready and the verdict at mid-height beside clk_pkt and clk_core.
+- Table array, north-east, flush with the north and east core edges: three by three bank sites, each an MY and an R0
+  macro facing each other across a 14 um channel that holds the site's negative-edge registers, read registers and
+  column stage. A site is 2 x 16.72 + 14 = 47.4 um wide and 84 um tall, so the array is 142 x 252 um and leaves
+  190 - 142 = 48 um for the west strip and 304 - 252 = 52 um for the south strip. Sites abut back to back, so no macro
+  pin faces another macro. The two banks of a way sit in one column where the grid allows, and the south-west site
+  stays open for the check-and-learn logic, the hash and the buckets, where the header strip and the APB strip meet.
+  With WAYS = 3 the array is two columns of three sites and the check logic takes the freed width.
+- South strip, about 40 um tall: the APB pins and logic, the core register file, the two regfile macros and the scan
+  ports.
+- Gaps under 14 um beside macros are blocked, because such rows get no taps.
+
+Macros are placed R0 or MY only, because their pins lie on one vertical M4 edge.
+
+Power grid
+----------
+
+M1 to M7 carry signals and M8 and M9 the grid. The grid has M1 and M2 followpins, M5 straps over cells and macros
+(which also reach the macros' M4 supply pins), and an M8 and M9 mesh whose M9 straps are the block's supply pins. M6
+and M7 carry only via stacks. Static IR drop at the workload's power, with 3 mW for each 256x128 macro and 1 mW for
+each two-clock macro (50 mW of macros at WAYS = 4), must stay under 2% of the supply on each rail.
+
+Clock trees, hold and scan
+--------------------------
+
+Each clock gets its own tree from its pin, with LVT clock buffers, M5 and above for the trunk, and double-spaced
+trunks. Macro clock pins hang on the register tree, not on a separate macro tree. The clk_pkt root is delayed to meet
+the clk_core tree within 80 ps, because scan shift and the phase toggle are timed on the same edge. Insertion must stay
+at or under 350 ps per clock, and skew at or under 80 ps within each domain and between clk_core and clk_pkt sinks.
+
+Hold is met by design where it is cheap: the macro inputs by the negative-edge registers, and the capture registers by
+the phase rule. The remaining hold buffers (the clk_pkt input paths at the fast corner, scan and the other short
+paths) must stay under 10% of the standard-cell area, and the final run lists them by cause.
+
+Scan uses SDFH flops (inverting output only, so chains invert) and SDFL for the negative-edge macro registers, in 16
+chains stitched by placement, with a DLLx1 lockup latch wherever a chain changes domain. Synchronizer stages are kept
+out of the chains. Clock gates are ICGx1 with SE on scan_en.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a synchronizer in that domain.
+Flops behind it reset synchronously from the synchronized signal, so every functional flop can be a scan flop, and
+test_mode bypasses the synchronizers. Where a reset reaches another domain, it is synchronized again there through a
+plain two-flop synchronizer on both edges, so that no running logic sees an asynchronous edge.
+
+The core reset reaches the core through the clk_pkt side: rst_core_n is synchronized into clk_pkt, where it first
+lowers hdr_ready, and a clk_pkt register one cycle later drives the core's reset, which is synchronous to clk_core
+because the two clocks are phase-aligned. A header can therefore never be accepted after the core has been reset, and
+the clk_pkt side answers every header in flight with a RESET verdict.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Macros
+     - 16 fakeram_256x128 and 2 fakeregfile_128x64 (23,034 um2) at WAYS = 4
+   * - Standard-cell area at the floorplan
+     - about 6,900 um2 with taps
+   * - Placed cells
+     - nearest 49,000, by the choice of WAYS (3 to 5)
+   * - Verdict latency
+     - 4 clk_pkt cycles after the last beat, 7 allowed
+   * - Throughput
+     - 390.6 Mpps offered, 339 Mpps required
+   * - Hold cells
+     - under 10% of standard-cell area
+   * - SLVT
+     - at most 35% of cells

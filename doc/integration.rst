@@ -1,0 +1,65 @@
+Integration notes
+=================
+
+Gesso-ABI is delivered as one hard block, ``gesso_abi``, for the switch's top level. These notes list what the
+integrating team needs beyond the interface document: clocks, resets, pin sides, power and the hand-off views.
+
+Clocks
+------
+
+clk_core and clk_pkt must come from the same PLL, with clk_pkt exactly clk_core divided by three and its rising edges
+aligned with clk_core's. The block relies on that relation: beats cross from clk_pkt to clk_core on the phase rule,
+without synchronizers, and the core's reset comes from a clk_pkt register. The top must balance the two clock pins to
+each other as the block's own trees are balanced (80 ps), and must not add a divider or gate between them.
+clk_apb is asynchronous to both and may have any phase.
+
+The block's insertion delays are given per clock in the hand-off views, at each corner, so that the top can balance its
+neighbours' trees to them. The requirement is 350 ps or less for every clock.
+
+Resets
+------
+
+The three resets are independent and active low. Each may be asserted asynchronously, but must be held for at least
+16 clk_pkt cycles (rst_core_n, rst_pkt_n) or 4 clk_apb cycles (rst_apb_n) with every clock running, and released
+synchronously to nothing in particular: the block synchronizes each release itself. After rst_core_n is released the
+block initializes its table for about 256 core cycles and then raises hdr_ready.
+
+Pins and timing budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Budget
+   * - West
+     - clk_core, clk_pkt, rst_core_n, rst_pkt_n, header link, verdict
+     - Inputs 1,150 ps and hdr_ready 1,150 ps of the clk_pkt cycle; verdict 1,020 ps
+   * - South
+     - clk_apb, rst_apb_n, APB, apb_irq, scan_en, test_mode, scan_in, scan_out
+     - 4.0 ns in and out for APB; 3.0 ns for scan in shift mode
+
+Budgets count from the mean clock arrival at the block's registers. Each input is driven through the equivalent of a
+BUFx2_ASAP7_75t_R and each output drives 5 fF at the block's pin. The header pins run in byte order along the whole
+west edge on M4 and M6, with the control and verdict pins at mid-height beside the clocks.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, VDD and VSS. M8 and M9 carry the block's own mesh, and the top connects to
+M9. The static IR drop limit of 2% per rail is the block's own share; the top's drop adds to it. Macro power for the
+drop analysis is taken as 3 mW for each fakeram_256x128 and 1 mW for each fakeregfile_128x64.
+
+Scan
+----
+
+Sixteen chains run from scan_in[i] to scan_out[i] with scan_en and test_mode at 1 and every clock at 100 MHz. The
+chains invert, and cross clock domains through lockup latches. test_mode also bypasses the reset synchronizers, so
+the reset ports control the flops directly during test.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, the LEF abstract, Liberty timing models for each corner (each written in a session of
+its own, with no driving cell on the clock port), the final netlist, SPEF for each corner, and the SDC of both modes.

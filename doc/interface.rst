@@ -345,7 +345,8 @@ order:
   (new expiry and static flag) and raises one RENEW event. If there is none, the binding is placed in a free way of its
   key and raises INSTALL. If all of the key's ways are full, the table relocates other bindings (at most 16 moves) to
   make room. A relocation that fails leaves every binding in place, raises LEARN_FAIL with the key, lease and full
-  address, and counts one in CNT_LEARN_FAIL. The measured usable capacity is given in the specification.
+  address, and counts one in CNT_LEARN_FAIL. The usable capacity at WAYS = 4 is 1,536 bindings: in 300
+  trials of the reference model with random keys, no install failed below 1,590.
 - A retire of {key, family, address} clears every valid binding with the same key, family and address, and raises one
   RETIRE event if it cleared any.
 - A lease of 2^31 seconds or more is stored as static and never expires. Otherwise the expiry is the current second

@@ -234,7 +234,39 @@ candidate slots of a key are full, the learn engine moves an occupant to another
 the same forward buffer, in a random walk of at most 16 moves using idle learn-read and write slots. A move always
 writes the copy before the original is overwritten, and rechecks that its source and destination still hold what it
 expects, so no binding is ever absent and a concurrent retire or renewal updates every copy. Only a failed walk
-reports LEARN_FAIL.
+reports LEARN_FAIL. When a drawn way's slot is already on the walk's path, the walk draws again among the other ways.
+
+The reference model measures the fill at the first failed install with random keys (model/capacity.py, 300 trials per
+size, seeds 1000 to 1299):
+
+.. list-table::
+   :header-rows: 1
+
+   * - WAYS
+     - Slots
+     - Mean fill at first failure
+     - Worst trial
+     - Without relocation (mean)
+   * - 3
+     - 1,536
+     - 1,193 (77.7%)
+     - 1,026 (66.8%)
+     - 487 (31.7%)
+   * - 4
+     - 2,048
+     - 1,779 (86.9%)
+     - 1,590 (77.6%)
+     - 912 (44.5%)
+   * - 5
+     - 2,560
+     - 2,336 (91.3%)
+     - 2,113 (82.5%)
+     - 1,390 (54.3%)
+
+We state the usable capacity at WAYS = 4 as 1,536 bindings (75% of the slots), below the worst of the 300 trials, and
+the bench fills the table to it. The plan's aim of 95% is not reached with a 16-move walk. Longer walks would reach it
+(about 94% at 64 moves and 96% at 250 in a short model run of 10 trials), at the cost of learn-read slots and a longer
+path register, so the walk length stays an open item.
 
 Memories
 --------

@@ -664,7 +664,7 @@ rst_apb_n. The specification derives them.
    * - rst_core_n
      - Table, transactions, ND entries, buckets, counters, configuration registers and lease clock return to reset
        values. The table is initialized after release.
-     - hdr_ready falls at the second clk_pkt edge after assertion, before the core itself is reset. Every header in
+     - hdr_ready falls within three clk_pkt edges after assertion, before the core itself is reset. Every header in
        flight gets a RESET verdict, one per clk_pkt cycle in acceptance order. hdr_ready rises after initialization.
        The event queue is emptied. APB accesses to core registers get PSLVERR until the reset is released.
    * - rst_pkt_n

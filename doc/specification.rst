@@ -350,15 +350,55 @@ out of the chains. Clock gates are ICGx1 with SE on scan_en.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and released through a synchronizer in that domain.
-Flops behind it reset synchronously from the synchronized signal, so every functional flop can be a scan flop, and
-test_mode bypasses the synchronizers. Where a reset reaches another domain, it is synchronized again there through a
-plain two-flop synchronizer on both edges, so that no running logic sees an asynchronous edge.
+Each domain has its own active-low reset, asserted asynchronously and released through a synchronizer in that domain
+(abi_reset_sync: two flops of the domain's clock, the only flops with an asynchronous reset). Flops behind it reset
+synchronously from the synchronized signal, so every functional flop can be a scan flop, and test_mode bypasses the
+synchronizers so that the reset ports control the flops during test. Where a reset reaches another domain, it is
+synchronized again there through a plain two-flop synchronizer (abi_sync) on both edges, so that no running logic sees
+an asynchronous edge.
 
-The core reset reaches the core through the clk_pkt side: rst_core_n is synchronized into clk_pkt, where it first
-lowers hdr_ready, and a clk_pkt register one cycle later drives the core's reset, which is synchronous to clk_core
-because the two clocks are phase-aligned. A header can therefore never be accepted after the core has been reset, and
-the clk_pkt side answers every header in flight with a RESET verdict.
+The core reset reaches the core through the clk_pkt side. rst_core_n is synchronized into clk_pkt, where it lowers
+hdr_ready and starts the RESET verdicts. A clk_pkt register one cycle later drives a clk_core root flop, which is a
+timed synchronous path because the two clocks are phase-aligned. One branch flop per unit (front end, table, check and
+learn, inspect, registers) follows the root, so all units enter and leave reset in the same cycle and each branch has a
+full 853 ps cycle for its buffer tree. A header can therefore never be accepted after the core has been reset.
+rst_pkt_n reaches the core the same way as ``flush``: through abi_sync into clk_core, then one branch flop per unit.
+
+The minimum lengths follow from the synchronizers that each reset must cross.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - rst_core_n
+     - 16 clk_pkt cycles (40.96 ns)
+     - The core reset then lasts at least 15 clk_pkt cycles (38.4 ns). The event queue's APB side must see it and its
+       clear must come back into the core while the core side is still held: up to 3 clk_apb cycles into clk_apb and a
+       register, then 3 clk_core cycles back and 1 more, about 33.4 ns. 38.4 ns also keeps the core reset visible in
+       clk_apb for at least 3 cycles, so the bridge's request toggle and the read pointer clear before the core leaves
+       reset. The margin is about 5 ns.
+   * - rst_pkt_n
+     - 16 clk_pkt cycles
+     - Two clk_pkt cycles would do: flush starts at most 4 core cycles after assertion, after the last beat accepted
+       before the reset has been captured, and ends 3 core cycles after release, before the first new beat can be
+       captured 7 core cycles later. The length matches rst_core_n's so the two can share a generator.
+   * - rst_apb_n
+     - 4 clk_apb cycles (40 ns)
+     - The core clears its write pointer and acknowledge toggle at most 5 core cycles after the registered APB clear,
+       which reaches the APB synchronizers within 3 more clk_apb cycles; the APB side holds until one cycle after its
+       release. That needs 3 clk_apb cycles (24.3 ns).
+
+Clearing the event queue. Either reset clears both sides. The APB side clears at once on its own reset or on the core
+reset that it sees, and moves its read pointer one cycle later on a registered copy that the core also sees. The core
+side is cleared by the core reset or by that APB clear, and stays clear until the APB side has left its clear, so a
+reset of one side alone ends with both pointers at zero. Events raised during the clear are counted as lost.
+
+The APB bridge flips a request toggle that the core answers with an acknowledge toggle. While the core reset is visible
+in clk_apb, an access to a core register gets PSLVERR within one wait state, and an access in flight when the core
+reset arrives ends with PSLVERR within one cycle. An RC counter read that an APB reset abandons loses the counts it
+cleared.
 
 Budgets
 -------

@@ -233,7 +233,7 @@ port}, 65 bits with the MAC in bits 64:17, the VLAN in 16:5 and the port in 4:0.
      - EtherType 0x0806; htype 1, ptype 0x0800, hlen 6 and plen 4, else MALFORMED
      - 42
    * - DHCP
-     - IPv4 with IHL 5, protocol 17, UDP source 68 and destination 67 (client) or 67 and 68 (server)
+     - IPv4 with first byte 0x45 (version 4, IHL 5), protocol 17, UDP source 68 and destination 67 (client) or 67 and 68 (server)
      - 282
    * - ND
      - EtherType 0x86DD, next header 58, ICMPv6 type 133 to 137

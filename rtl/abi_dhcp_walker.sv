@@ -1,0 +1,260 @@
+// DHCP option walker for the third beat. While the beat waits in the clk_pkt input
+// register (phase 0) we work out, for every byte of the option area at once, where the
+// next option would start and whether an option 53, 50 or 51 of the expected length
+// starts there, and capture these links with the beat. The walk then follows two links
+// per core cycle for five cycles, and one shifter reads the three values at the first
+// positions found from the captured beat in the three cycles after. The result is
+// presented with walk_valid exactly WALK_LATENCY cycles after the header's hdr_issue.
+module abi_dhcp_walker #(
+  parameter int OPTION_LOW = 22
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         flush,
+  input  logic                         scan_en,
+  input  logic                         capture_third_enable,
+  input  logic [127:OPTION_LOW][7:0]   beat_data,
+  input  logic [127:OPTION_LOW][7:0]   capture_options,
+  input  logic                         vlan_tagged,
+  input  logic                         hdr_issue,
+  input  logic                         issue_had_third,
+  output logic                         walk_valid,
+  output abi_pkg::abi_dhcp_options_t   dhcp_options
+);
+
+  // Option area: frame bytes 282 to 383 untagged (beat bytes 26 to 127), four bytes
+  // later when tagged. Positions count from beat byte 26.
+  localparam int AREA_LOW = 26;
+  localparam int POSITIONS = 128 - AREA_LOW;
+  localparam logic [6:0] STOP = 7'd127;
+  localparam logic [6:0] TAGGED_START = 7'd4;
+  localparam logic [2:0] WALK_CYCLES = 3'd5;
+  localparam logic [31:0] MAGIC_COOKIE = 32'h63825363;
+
+  localparam logic [1:0] KIND_NONE = 2'd0;
+  localparam logic [1:0] KIND_TYPE = 2'd1;
+  localparam logic [1:0] KIND_REQUESTED = 2'd2;
+  localparam logic [1:0] KIND_LEASE = 2'd3;
+
+  function automatic logic [31:0] network32(input logic [3:0][7:0] bytes);
+    for (int i = 0; i < 4; i++) begin
+      network32[8*(3-i) +: 8] = bytes[i];
+    end
+  endfunction
+
+  // Option area moved down by a position. We shift by the large steps first, so each
+  // later stage needs fewer bytes and synthesis drops the rest.
+  function automatic logic [POSITIONS-1:0][7:0] shift_down(input logic [POSITIONS-1:0][7:0] bytes, input logic [6:0] position);
+    shift_down = bytes;
+    for (int k = 6; k >= 0; k--) begin
+      if (position[k]) begin
+        for (int i = 0; i < POSITIONS; i++) begin
+          shift_down[i] = (i + (1 << k) < POSITIONS) ? shift_down[i + (1 << k)] : 8'd0;
+        end
+      end
+    end
+  endfunction
+
+  // Only the bytes at the value are read from the shifted area.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] option_value(input logic [POSITIONS-1:0][7:0] bytes, input logic [6:0] position);
+    logic [POSITIONS-1:0][7:0] shifted;
+    shifted = shift_down(bytes, position);
+    option_value = network32(shifted[2 +: 4]);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [POSITIONS-1:0][6:0] next_start;
+  logic [POSITIONS-1:0][1:0] kind_start;
+  logic [POSITIONS-1:0][6:0] capture_next;
+  logic [POSITIONS-1:0][1:0] capture_kind;
+  logic [127:0][6:0] next_view;
+  logic [127:0][1:0] kind_view;
+  logic        table_clk;
+  logic [2:0]  walk_cycles;
+  logic        extract_first;
+  logic        extract_second;
+  logic        extract_third;
+  logic [6:0]  first_position;
+  logic [6:0]  second_position;
+  logic [6:0]  third_position;
+  logic [6:0]  fourth_position;
+  logic [1:0]  first_kind;
+  logic [1:0]  second_kind;
+  logic        cookie_ok;
+  logic        type_found;
+  logic        requested_found;
+  logic        lease_found;
+  logic [6:0]  type_position;
+  logic [6:0]  requested_position;
+  logic [6:0]  lease_position;
+  logic [6:0]  value_position;
+  logic [31:0] value;
+  logic [7:0]  message_type;
+  logic [31:0] requested;
+  logic [31:0] lease;
+  logic [abi_pkg::WALK_LATENCY-1:0] issue_delay;
+  logic [abi_pkg::WALK_LATENCY-1:0] third_delay;
+
+  // Option links
+  for (genvar p = 0; p < POSITIONS; p++) begin : position
+    logic [7:0] option_type;
+    logic [7:0] option_length;
+    logic [8:0] option_end;
+
+    assign option_type = beat_data[AREA_LOW + p];
+
+    // The last byte has no length byte in the beat, and 255 makes any option there run past the end.
+    if (p + 1 < POSITIONS) begin : length_byte
+      assign option_length = beat_data[AREA_LOW + p + 1];
+    end else begin : no_length_byte
+      assign option_length = 8'd255;
+    end
+
+    assign option_end = 9'(p + 2) + {1'b0, option_length};
+
+    // Ends past position 127 saturate there. A position from 102 on has no option and
+    // leads to STOP, so the walk ends at the end of the beat.
+    assign next_start[p] = (option_type == 8'd0) ? 7'(p + 1)
+                         : (option_type == 8'd255 || option_end[8:7] != 2'd0) ? STOP
+                         : option_end[6:0];
+
+    assign kind_start[p] = (p + 3 <= POSITIONS && option_type == 8'd53 && option_length == 8'd1) ? KIND_TYPE
+                         : (p + 6 <= POSITIONS && option_type == 8'd50 && option_length == 8'd4) ? KIND_REQUESTED
+                         : (p + 6 <= POSITIONS && option_type == 8'd51 && option_length == 8'd4) ? KIND_LEASE
+                         : KIND_NONE;
+  end
+
+  // Link tables
+  abi_clock_gate table_gate (
+    .clk      (clk),
+    .enable   (capture_third_enable),
+    .scan_en  (scan_en),
+    .clk_gated(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    capture_next <= next_start;
+    capture_kind <= kind_start;
+  end
+
+  for (genvar p = 0; p < 128; p++) begin : view
+    if (p < POSITIONS) begin : area
+      assign next_view[p] = capture_next[p];
+      assign kind_view[p] = capture_kind[p];
+    end else begin : outside
+      assign next_view[p] = STOP;
+      assign kind_view[p] = KIND_NONE;
+    end
+  end
+
+  // Walk
+  assign third_position = next_view[second_position];
+  assign fourth_position = next_view[third_position];
+  assign first_kind = kind_view[first_position];
+  assign second_kind = kind_view[second_position];
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      walk_cycles <= 3'd0;
+      extract_first <= 1'b0;
+      extract_second <= 1'b0;
+      extract_third <= 1'b0;
+    end else begin
+      extract_first <= walk_cycles == 3'd1;
+      extract_second <= extract_first;
+      extract_third <= extract_second;
+      if (capture_third_enable) begin
+        walk_cycles <= WALK_CYCLES;
+      end else if (walk_cycles != 3'd0) begin
+        walk_cycles <= walk_cycles - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_third_enable) begin
+      first_position <= vlan_tagged ? TAGGED_START : 7'd0;
+      second_position <= vlan_tagged ? next_start[TAGGED_START] : next_start[0];
+    end else begin
+      first_position <= third_position;
+      second_position <= fourth_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      type_found <= 1'b0;
+      requested_found <= 1'b0;
+      lease_found <= 1'b0;
+    end else if (capture_third_enable) begin
+      type_found <= 1'b0;
+      requested_found <= 1'b0;
+      lease_found <= 1'b0;
+    end else if (walk_cycles != 3'd0) begin
+      if (!type_found && (first_kind == KIND_TYPE || second_kind == KIND_TYPE)) begin
+        type_found <= 1'b1;
+        type_position <= (first_kind == KIND_TYPE) ? first_position : second_position;
+      end
+      if (!requested_found && (first_kind == KIND_REQUESTED || second_kind == KIND_REQUESTED)) begin
+        requested_found <= 1'b1;
+        requested_position <= (first_kind == KIND_REQUESTED) ? first_position : second_position;
+      end
+      if (!lease_found && (first_kind == KIND_LEASE || second_kind == KIND_LEASE)) begin
+        lease_found <= 1'b1;
+        lease_position <= (first_kind == KIND_LEASE) ? first_position : second_position;
+      end
+    end
+  end
+
+  // Cookie
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cookie_ok <= 1'b0;
+    end else if (walk_cycles == WALK_CYCLES) begin
+      cookie_ok <= vlan_tagged ? network32(capture_options[AREA_LOW +: 4]) == MAGIC_COOKIE
+                               : network32(capture_options[AREA_LOW - 4 +: 4]) == MAGIC_COOKIE;
+    end
+  end
+
+  // Values
+  assign value_position = extract_first ? type_position : extract_second ? requested_position : lease_position;
+  assign value = option_value(capture_options[127:AREA_LOW], value_position);
+
+  always_ff @(posedge clk) begin
+    if (extract_first) begin
+      message_type <= value[31:24];
+    end
+    if (extract_second) begin
+      requested <= value;
+    end
+    if (extract_third) begin
+      lease <= value;
+    end
+  end
+
+  // Alignment with hdr_issue
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      issue_delay <= '0;
+    end else begin
+      issue_delay <= {issue_delay[abi_pkg::WALK_LATENCY-2:0], hdr_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    third_delay <= {third_delay[abi_pkg::WALK_LATENCY-2:0], issue_had_third};
+  end
+
+  assign walk_valid = issue_delay[abi_pkg::WALK_LATENCY-1];
+
+  always_comb begin
+    dhcp_options.failed = ~third_delay[abi_pkg::WALK_LATENCY-1] | ~cookie_ok | ~type_found;
+    dhcp_options.msg_type = message_type;
+    dhcp_options.requested_found = requested_found;
+    dhcp_options.requested = requested;
+    dhcp_options.lease_found = lease_found;
+    dhcp_options.lease = lease;
+  end
+
+endmodule

@@ -252,7 +252,8 @@ module gesso_abi #(
     .event_valid       (event_valid),
     .event_record      (event_record),
     .event_ready       (event_ready),
-    .count             (count)
+    .count             (count),
+    .scan_en           (scan_en)
   );
 
   // Event queue

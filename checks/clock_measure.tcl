@@ -1,0 +1,304 @@
+# Clock insertion delay, skew and clock-tree slew on the final layout
+
+set insertion_limit 350.0
+set skew_limit 80.0
+
+# Sessions
+# Each corner and mode gets an openroad session of its own, so no corner's
+# latency leaks into another's. The outer call starts them and sums up.
+if {![info exists ::env(CLOCK_SESSION)]} {
+  set corners [expr {[info exists ::env(CLOCK_CORNERS)] ? $::env(CLOCK_CORNERS) : "SS TT FF"}]
+  set modes [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : "func shift"}]
+  set session_timeout [expr {[info exists ::env(CLOCK_TIMEOUT)] ? $::env(CLOCK_TIMEOUT) : 1800}]
+  set misses 0
+  set failed {}
+  foreach corner $corners {
+    foreach mode $modes {
+      set ::env(CLOCK_SESSION) "$corner $mode"
+      set status [catch {exec timeout $session_timeout openroad -no_splash -no_init -threads 1 -exit [info script] 2>@1} output]
+      set ended 0
+      foreach line [split $output "\n"] {
+        if {[regexp {^(clock|slew|miss|error|note|limit|damage|session)\M} $line]} {
+          puts "$corner $mode: $line"
+        }
+        if {[regexp {^session end, (\d+) misses$} $line -> count]} {
+          set ended 1
+          incr misses $count
+        }
+      }
+      if {!$ended || $status != 0} {
+        puts "error: the $corner $mode session did not finish"
+        puts [join [lrange [split $output "\n"] end-10 end] "\n"]
+        lappend failed "$corner $mode"
+      }
+    }
+  }
+  if {[llength $failed] > 0 || $misses > 0} {
+    puts "CHECK clock_measure FAIL $misses misses"
+    exit 1
+  }
+  puts "CHECK clock_measure PASS 0 misses"
+  exit 0
+}
+
+lassign $::env(CLOCK_SESSION) corner mode
+set misses 0
+
+proc miss {message} {
+  global misses
+  puts "miss: $message"
+  incr misses
+}
+
+proc stop {message} {
+  puts "error: $message"
+  exit 1
+}
+
+# Libraries of the corner
+source [file join [file dirname [info script]] libraries.tcl]
+set library_dir [expr {[info exists ::env(CLOCK_LIBRARY_DIR)] ? $::env(CLOCK_LIBRARY_DIR) : "$::env(FLOW_HOME)/platforms/asap7/lib/NLDM"}]
+if {[catch {corner_libraries $library_dir $corner} libraries]} {
+  stop $libraries
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+# Layout and parasitics
+foreach variable {CLOCK_ODB CLOCK_SPEF CLOCK_SDC_DIR} {
+  if {![info exists ::env($variable)]} {
+    stop "$variable is not set"
+  }
+}
+if {![file isfile $::env(CLOCK_ODB)]} {
+  stop "no database $::env(CLOCK_ODB)"
+}
+read_db $::env(CLOCK_ODB)
+if {[info exists ::env(CHECK_DAMAGE)]} {
+  source $::env(CHECK_DAMAGE)
+}
+
+# Constraints
+# We note every set_max_transition -clock_path as the SDC is read, because
+# the limit is not read back from the timer by clock.
+set clock_slew_limits [dict create]
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  global clock_slew_limits
+  if {"-clock_path" in $args} {
+    set operands [lsearch -all -inline -not -glob $args -*]
+    lassign $operands value objects
+    foreach clock [get_clocks $objects] {
+      set name [get_name $clock]
+      if {![dict exists $clock_slew_limits $name] || $value < [dict get $clock_slew_limits $name]} {
+        dict set clock_slew_limits $name $value
+      }
+    }
+  }
+  uplevel 1 [list sdc_set_max_transition {*}$args]
+}
+
+set sdc $::env(CLOCK_SDC_DIR)/gesso_abi.$mode.sdc
+if {![file isfile $sdc]} {
+  stop "no constraints $sdc"
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set spef [string map [list "{corner}" $corner] $::env(CLOCK_SPEF)]
+if {![file isfile $spef]} {
+  stop "no parasitics $spef"
+}
+read_spef $spef
+set_propagated_clock [all_clocks]
+foreach {clock limit} $clock_slew_limits {
+  puts "limit: clock-path slew of $clock at most $limit ps"
+}
+
+# Clock tree of a port
+# We walk the nets from the port through buffers, inverters, gates and clock
+# gates. A clock pin of a register, a latch or a macro ends the walk.
+proc tree_of {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    stop "clock port $port is missing or unconnected"
+  }
+  set sinks {}
+  set macro_pins 0
+  set tree_pins {}
+  set pending [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      set outputs [lmap other [$inst getITerms] {expr {[$other isOutputSignal] && [$other getNet] ne "NULL" ? $other : [continue]}}]
+      if {[$master isBlock]} {
+        lappend sinks $pin
+        incr macro_pins
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend tree_pins $pin
+        foreach output $outputs {
+          lappend tree_pins "[$inst getName]/[[$output getMTerm] getName]"
+          lappend pending [$output getNet]
+        }
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend sinks $pin
+        } else {
+          puts "note: clock of $port reaches data pin $pin"
+        }
+      } else {
+        lappend tree_pins $pin
+        foreach output $outputs {
+          lappend tree_pins "[$inst getName]/[[$output getMTerm] getName]"
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $sinks $macro_pins $tree_pins]
+}
+
+# Latency of a clock at a pin
+# Returns {rise ps fall ps}: the late arrival of each edge of the clock at the
+# pin, less the edge's time in the waveform. The arrivals carry the SDC's late
+# derate, so they read about 5% above the nominal tree delay.
+proc latency_at {pin_name clock_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    stop "the timer has no pin $pin_name"
+  }
+  set clock [sta::find_clock $clock_name]
+  set found [dict create]
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark]} continue
+        if {$name ne $clock_name} continue
+        set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set latency [expr {([$path arrival] - [$clock time $source_edge]) * 1e12}]
+        if {![dict exists $found $source_edge] || $latency > [dict get $found $source_edge]} {
+          dict set found $source_edge $latency
+        }
+      }
+      $paths finish
+    }
+  }
+  return $found
+}
+
+# Measure each clock
+# Asking for the worst slack brings every arrival up to date before the path
+# iterators read them.
+sta::worst_slack_cmd max
+set latencies [dict create]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    stop "clock $name has [llength $sources] source pins"
+  }
+  set port [get_name [lindex $sources 0]]
+  lassign [tree_of $port] sinks macros tree_pins
+  if {[llength $sinks] == 0} {
+    miss "clock $name reaches no register"
+    continue
+  }
+
+  # Insertion and skew
+  set worst [dict create rise {} fall {}]
+  set spread [dict create]
+  foreach sink $sinks {
+    set found [latency_at $sink $name]
+    if {[dict size $found] == 0} {
+      miss "clock $name has no arrival at $sink"
+      continue
+    }
+    dict for {edge latency} $found {
+      dict lappend spread $edge $latency
+      dict lappend latencies "$name $edge" $latency
+      if {[dict get $worst $edge] eq "" || $latency > [lindex [dict get $worst $edge] 0]} {
+        dict set worst $edge [list $latency $sink]
+      }
+    }
+  }
+  set insertion 0.0
+  set skew 0.0
+  dict for {edge values} $spread {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set insertion [expr {max($insertion, $high)}]
+    set skew [expr {max($skew, $high - $low)}]
+    lassign [dict get $worst $edge] latency sink
+    puts [format "clock %s %s edge: %d sinks, latency %.1f to %.1f ps, latest at %s" $name $edge [llength $values] $low $high $sink]
+  }
+  puts [format "clock %s: %d sinks (%d macro pins), %d tree pins, insertion %.1f ps, skew %.1f ps" \
+    $name [llength $sinks] $macros [llength $tree_pins] $insertion $skew]
+  if {$insertion > $insertion_limit} {
+    miss [format "clock %s insertion %.1f ps over %.0f ps" $name $insertion $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    miss [format "clock %s skew %.1f ps over %.0f ps" $name $skew $skew_limit]
+  }
+
+  # Slew on the tree
+  if {![dict exists $clock_slew_limits $name]} {
+    puts "slew: the SDC sets no clock-path limit for $name"
+    continue
+  }
+  set limit [dict get $clock_slew_limits $name]
+  set worst_slew 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin_name [concat $tree_pins $sinks] {
+    set slew [get_property [sta::find_pin $pin_name] slew_max]
+    if {$slew eq ""} {
+      miss "no slew at $pin_name"
+      continue
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin $pin_name
+    }
+    if {$slew > $limit} {
+      incr over
+      if {$over <= 20} {
+        miss [format "clock %s slew %.1f ps at %s over %.1f ps" $name $slew $pin_name $limit]
+      }
+    }
+  }
+  if {$over > 20} {
+    incr misses [expr {$over - 20}]
+    puts "miss: [expr {$over - 20}] more pins of $name over the slew limit"
+  }
+  puts [format "slew: clock %s, %d pins, worst %.1f ps at %s, limit %.1f ps" $name \
+    [expr {[llength $tree_pins] + [llength $sinks]}] $worst_slew $worst_pin $limit]
+}
+
+# Skew between clk_core and clk_pkt sinks
+foreach edge {rise fall} {
+  set values {}
+  foreach name {clk_core clk_pkt} {
+    if {![dict exists $latencies "$name $edge"]} {
+      miss "no $edge latency of $name"
+      continue
+    }
+    lappend values {*}[dict get $latencies "$name $edge"]
+  }
+  if {[llength $values] == 0} continue
+  set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  puts [format "clock clk_core and clk_pkt %s edge: skew %.1f ps" $edge $skew]
+  if {$skew > $skew_limit} {
+    miss [format "skew between clk_core and clk_pkt sinks %.1f ps over %.0f ps" $skew $skew_limit]
+  }
+}
+
+puts "session end, $misses misses"

@@ -52,30 +52,46 @@ module abi_reset_ctrl (
 
   assign core_reset_pkt = !core_reset_pkt_n;
 
-  logic core_reset_pkt_registered;
-
-  always_ff @(posedge clk_pkt) begin
-    core_reset_pkt_registered <= core_reset_pkt;
-  end
-
   // Core reset root and branches
   // The root takes the clk_pkt copy directly because clk_pkt and clk_core are one synchronous family.
   // Every branch is one cycle after the root: all units enter and leave reset in the same cycle, and
   // each branch has a whole cycle for the buffer tree to its unit. The branch flops carry keep to stop
-  // synthesis from merging the equal flops back into one.
+  // synthesis from merging the equal flops back into one. These flops hold the run level rather than
+  // the reset level, so a register that powers up at zero keeps the core in reset until the first
+  // release instead of letting it run on an unknown phase.
+  logic core_run_pkt;
+  logic core_run_root;
   logic core_reset_root;
   logic apb_clear_core;
 
+  always_ff @(posedge clk_pkt) begin
+    core_run_pkt <= core_reset_pkt_n;
+  end
+
   always_ff @(posedge clk_core) begin
-    core_reset_root <= core_reset_pkt_registered;
+    core_run_root <= core_run_pkt;
     crossing_clear_core <= core_reset_root | apb_clear_core;
   end
 
-  (* keep *) always_ff @(posedge clk_core) rst_front <= core_reset_root;
-  (* keep *) always_ff @(posedge clk_core) rst_table <= core_reset_root;
-  (* keep *) always_ff @(posedge clk_core) rst_check_learn <= core_reset_root;
-  (* keep *) always_ff @(posedge clk_core) rst_inspect <= core_reset_root;
-  (* keep *) always_ff @(posedge clk_core) rst_registers <= core_reset_root;
+  assign core_reset_root = !core_run_root;
+
+  logic front_run;
+  logic table_run;
+  logic check_learn_run;
+  logic inspect_run;
+  logic registers_run;
+
+  (* keep *) always_ff @(posedge clk_core) front_run <= core_run_root;
+  (* keep *) always_ff @(posedge clk_core) table_run <= core_run_root;
+  (* keep *) always_ff @(posedge clk_core) check_learn_run <= core_run_root;
+  (* keep *) always_ff @(posedge clk_core) inspect_run <= core_run_root;
+  (* keep *) always_ff @(posedge clk_core) registers_run <= core_run_root;
+
+  assign rst_front = !front_run;
+  assign rst_table = !table_run;
+  assign rst_check_learn = !check_learn_run;
+  assign rst_inspect = !inspect_run;
+  assign rst_registers = !registers_run;
 
   // Packet reset seen in the core
   logic flush_synchronized;

@@ -377,7 +377,8 @@ Lease clock
 -----------
 
 SECONDS starts at 0 at the core reset and counts one every TICK_DIV + 1 core cycles (1 s with the reset value). It
-cannot wrap in service.
+cannot wrap in service. A write to TICK_DIV takes effect at once: the second in progress ends as soon as its count of
+core cycles reaches the new value.
 
 Events
 ------

@@ -7,24 +7,25 @@ module abi_lease_clock (
   output logic        tick
 );
 
-  logic [31:0] divider;
-  logic        divider_zero;
+  logic [31:0] count;
+  logic        second_done;
 
-  assign divider_zero = (divider == 32'd0);
+  // Comparing against TICK_DIV, rather than loading it into a down-counter, lets a new value
+  // take effect at once: software that shortens the second does not wait out the old one.
+  assign second_done = (count >= tick_div);
 
-  // A new TICK_DIV takes effect at the next reload, so the second in progress keeps its length.
   always_ff @(posedge clk) begin
     if (rst) begin
-      divider <= tick_div;
+      count <= '0;
       seconds <= '0;
       tick <= 1'b0;
     end else begin
-      tick <= divider_zero;
-      if (divider_zero) begin
-        divider <= tick_div;
+      tick <= second_done;
+      if (second_done) begin
+        count <= '0;
         seconds <= seconds + 32'd1;
       end else begin
-        divider <= divider - 32'd1;
+        count <= count + 32'd1;
       end
     end
   end

@@ -3,7 +3,7 @@
 // three core cycles per header, and leave as one verdict each on clk_pkt. Software reaches the
 // configuration, the counters, the table commands and the event queue over APB on clk_apb.
 module gesso_abi #(
-  parameter int WAYS = 4
+  parameter int WAYS = 3
 ) (
   input  logic          clk_core,
   input  logic          clk_pkt,

@@ -1,0 +1,73 @@
+# Implementation flow of gesso_abi
+
+FLOW_DIR ?= build/flow
+NUM_CORES ?= 4
+WAYS ?= 3
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4 and
+# DFFLQx4 have no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+FLOW_SDC = constraints/gesso_abi.flow.sdc
+FLOW_WORK = $(abspath $(FLOW_DIR))
+RESULTS = $(FLOW_WORK)/results/asap7/gesso_abi/base
+OBJECTS = $(FLOW_WORK)/objects/asap7/gesso_abi/base
+STAMPS = $(FLOW_WORK)/stamps
+
+ORFS_OVERRIDES = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS='WAYS $(WAYS)'
+ifdef VERILOG_FILES
+ORFS_OVERRIDES += VERILOG_FILES='$(VERILOG_FILES)'
+endif
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(ORFS_OVERRIDES)
+STAGE = python3 scripts/flow_stage.py --vars $(OBJECTS)/vars.sh --stamps $(STAMPS)
+OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: vars synth floorplan place timing-place ci-flow ci-flow-case check-floorplan check-floorplan-case clean-flow
+
+vars:
+	@$(ORFS) vars > /dev/null
+
+synth: vars
+	$(STAGE) synth --output $(RESULTS)/1_2_yosys.v -- $(ORFS) do-yosys-canonicalize do-yosys
+
+# The constraints enter here, so a change to them restarts from the floorplan.
+floorplan: synth
+	$(STAGE) floorplan --output $(RESULTS)/2_floorplan.odb -- sh -c \
+	  "cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan"
+
+place: floorplan
+	$(STAGE) place --output $(RESULTS)/3_place.odb -- $(ORFS) do-place
+	$(MAKE) --no-print-directory timing-place
+
+timing-place:
+	RESULTS_DIR=$(RESULTS) OBJECTS_DIR=$(OBJECTS) $(OPENROAD) scripts/report_timing.tcl \
+	  > $(FLOW_WORK)/timing_place.log 2>&1 || { tail -5 $(FLOW_WORK)/timing_place.log; exit 1; }
+	sed -n '/^max at corner/,$$p' $(FLOW_WORK)/timing_place.log
+
+ci-flow: place
+	RESULTS_DIR=$(RESULTS) OBJECTS_DIR=$(OBJECTS) NUM_CORES=$(NUM_CORES) python3 scripts/check_flow.py 3_place.odb
+
+# The check must reject constraints that leave a clock out and name a missing pin.
+ci-flow-case: place
+	! RESULTS_DIR=$(RESULTS) OBJECTS_DIR=$(OBJECTS) NUM_CORES=$(NUM_CORES) \
+	  python3 scripts/check_flow.py 3_place.odb --sdc tests/cases/constraints_bad.sdc \
+	  > $(FLOW_WORK)/check_flow_case.log
+	grep -q "unconstrained endpoints" $(FLOW_WORK)/check_flow_case.log
+	grep -q "not found" $(FLOW_WORK)/check_flow_case.log
+
+check-floorplan: place
+	RESULTS_DIR=$(RESULTS) OBJECTS_DIR=$(OBJECTS) WAYS=$(WAYS) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a damaged copy of the placed design, once for each fault.
+check-floorplan-case: place
+	! RESULTS_DIR=$(RESULTS) OBJECTS_DIR=$(OBJECTS) WAYS=$(WAYS) \
+	  FLOORPLAN_DAMAGE=tests/cases/floorplan_damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_WORK)/check_floorplan_case.log
+	for key in orientation pins scan layers; do \
+	  grep -q "^FAIL $$key:" $(FLOW_WORK)/check_floorplan_case.log || { echo "no $$key failure"; exit 1; }; \
+	done
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

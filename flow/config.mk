@@ -1,0 +1,60 @@
+# OpenROAD-flow-scripts settings for gesso_abi on ASAP7
+
+export DESIGN_NAME = gesso_abi
+export DESIGN_NICKNAME = gesso_abi
+export PLATFORM = asap7
+
+PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# Sources and constraints
+RTL_PACKAGES = $(PROJECT_DIR)/rtl/abi_pkg.sv $(PROJECT_DIR)/rtl/abi_hash_pkg.sv
+export VERILOG_FILES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/gesso_abi.flow.sdc
+
+# Libraries
+# LVT comes first, so flops, ties and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Macros
+TABLE_MACRO = fakeram_256x128
+QUEUE_MACRO = fakeregfile_128x64
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(TABLE_MACRO).lef $(PLATFORM_DIR)/lef/$(QUEUE_MACRO).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(TABLE_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/$(QUEUE_MACRO).lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# The stock adder map (FAx1, HAxp5) is slow at this clock, so adders are left to
+# the timed ABC mapping, and Yosys's own generic ABC pass is skipped before it.
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 853
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# A cell that repair drops into a full bank channel can leave it only along the
+# channel, past 84 um of macros, so legalization may move cells that far.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,88 @@
+# Macro placement: table array in the north-east, event queue in the south strip
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Table macros by way, bank and word
+set table {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  if {![regexp {way\D*(\d+).*bank\D*(\d+).*word\D*(\d+)} [$inst getName] -> way bank word]} {
+    utl::error FLW 900 "No way, bank and word in the table macro name [$inst getName]"
+  }
+  dict set table $way $bank $word [$inst getName]
+}
+set ways [dict size $table]
+
+# Bank sites
+# Each site of the 3 x 3 grid holds one bank: word 0 mirrored on its west side
+# and word 1 upright on its east side, their pins facing across a 14 um channel.
+# Neighbouring sites abut back to back. Columns count from the west and rows
+# from the south, and the south-west site stays open for the check logic.
+set sites [dict create \
+  3 {0 {1 1 1 2} 1 {2 1 2 2} 2 {1 0 2 0}} \
+  4 {0 {0 1 0 2} 1 {1 1 1 2} 2 {2 1 2 2} 3 {1 0 2 0}}]
+if {![dict exists $sites $ways]} {
+  utl::error FLW 901 "No bank site plan for $ways ways"
+}
+set macro_width 16.72
+set macro_height 84.0
+set channel 14.0
+set site_width [expr {2.0 * $macro_width + $channel}]
+
+dict for {way banks} [dict get $sites $ways] {
+  foreach {column row} $banks bank {0 1} {
+    set x [expr {$core_right - (3 - $column) * $site_width}]
+    set y [expr {$core_top - (3 - $row) * $macro_height}]
+    place_macro -macro_name [dict get $table $way $bank 0] -location [list $x $y] -orientation MY
+    place_macro -macro_name [dict get $table $way $bank 1] \
+      -location [list [expr {$x + $macro_width + $channel}] $y] -orientation R0
+  }
+}
+
+# Event queue macros
+# Back to back on the south core edge, pins facing out, under the APB pins.
+set queue {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend queue [$inst getName]
+  }
+}
+set queue [lsort -dictionary $queue]
+set x [expr {$core_left + 0.30 * ($core_right - $core_left)}]
+place_macro -macro_name [lindex $queue 0] -location [list $x $core_bottom] -orientation R0
+place_macro -macro_name [lindex $queue 1] -location [list [expr {$x + 8.36}] $core_bottom] -orientation MY
+
+# Keep-outs
+# Rows shorter than 14 um beside a macro get no tap, so such gaps are blocked,
+# between two macros over the height they share.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set limit [expr {round(14.0 * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] > [$core xMin] && [$box xMin] - [$core xMin] < $limit} {
+    odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]
+  }
+  if {[$core xMax] > [$box xMax] && [$core xMax] - [$box xMax] < $limit} {
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    set bottom [expr {max([$box yMin], [$other_box yMin])}]
+    set top [expr {min([$box yMax], [$other_box yMax])}]
+    set gap [expr {[$other_box xMin] - [$box xMax]}]
+    if {$top > $bottom && $gap > 0 && $gap < $limit} {
+      odb::dbBlockage_create $block [$box xMax] $bottom [$other_box xMin] $top
+    }
+  }
+}

@@ -1,0 +1,26 @@
+# A placed design with one fault of each kind that the floorplan check must report
+
+set block [ord::get_db_block]
+
+# A table macro turned upside down
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R180
+    break
+  }
+}
+
+# The header valid pin moved to the north edge
+set pin [lindex [[$block findBTerm hdr_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+set top [[$block getDieArea] yMax]
+odb::dbBox_create $pin $layer 100000 [expr {$top - 240}] 100032 $top
+
+# Chain 3 cut before its output
+[$block findBTerm {scan_out[3]}] disconnect
+
+# Signals allowed on M9
+set ::env(MAX_ROUTING_LAYER) M9

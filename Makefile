@@ -71,3 +71,52 @@ check-floorplan-case: place
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# Continuous integration
+# CI stops after global placement, without the timing- and routability-driven passes, because
+# its checks judge constraints, macros, supplies, pins and chains rather than placement quality.
+CI_FLOW_DIR = build/ci_flow
+CI_RESULTS = $(abspath $(CI_FLOW_DIR))/results/asap7/gesso_abi/base
+CI_OBJECTS = $(abspath $(CI_FLOW_DIR))/objects/asap7/gesso_abi/base
+CI_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(CI_FLOW_DIR)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS='WAYS $(WAYS)' \
+  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+.PHONY: test test-model test-signoff ci-global-place ci-checks bench
+
+test: test-model test-signoff ci-checks
+
+test-model:
+	python3 -m pytest -q tests/model
+
+test-signoff:
+	signoff run signoff/gesso_abi.toml --only lock,design,bench,mutants --out build/signoff_ci
+
+bench:
+	tb/run.sh
+
+ci-global-place:
+	$(CI_ORFS) do-yosys-canonicalize do-yosys
+	cp $(FLOW_SDC) $(CI_RESULTS)/1_2_yosys.sdc
+	$(CI_ORFS) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ci-checks: ci-global-place
+	RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) NUM_CORES=$(NUM_CORES) \
+	  python3 scripts/check_flow.py 3_3_place_gp.odb
+	! RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) NUM_CORES=$(NUM_CORES) \
+	  python3 scripts/check_flow.py 3_3_place_gp.odb --sdc tests/cases/constraints_bad.sdc \
+	  > $(CI_FLOW_DIR)/check_flow_case.log
+	grep -q "unconstrained endpoints" $(CI_FLOW_DIR)/check_flow_case.log
+	grep -q "not found" $(CI_FLOW_DIR)/check_flow_case.log
+	RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) WAYS=$(WAYS) PLACED_ODB=3_3_place_gp.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	! RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) WAYS=$(WAYS) PLACED_ODB=3_3_place_gp.odb \
+	  FLOORPLAN_DAMAGE=tests/cases/floorplan_damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CI_FLOW_DIR)/check_floorplan_case.log
+	for key in orientation pins scan layers; do \
+	  grep -q "^FAIL $$key:" $(CI_FLOW_DIR)/check_floorplan_case.log || { echo "no $$key failure"; exit 1; }; \
+	done
+	signoff run signoff/gesso_abi.toml --early $(CI_RESULTS)/3_3_place_gp.odb
+
+include checks/checks.mk

@@ -3,7 +3,7 @@
 source $::env(OBJECTS_DIR)/vars.tcl
 set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "3_place.odb"}]
 set block [ord::get_db_block]
 if {[info exists ::env(FLOORPLAN_DAMAGE)]} {
   source $::env(FLOORPLAN_DAMAGE)

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at the slow corner (SS, 0.63 V, 100 C) with
+5% derate and 3% setup uncertainty, on ideal clocks until the clock tree is built. Figures rest on the typical-only
+SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WAYS
+     - Cells
+     - clk_core WNS / TNS (ps)
+     - Hold WNS, FF (ps)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - r01
+     - synthesis
+     - 3, 4
+     - 83,932 / 89,522
+     -
+     -
+     -
+     -
+     - 12,605 / 13,333
+     - r01_trial_synthesis.rst
+   * - r02
+     - detailed placement
+     - 4
+     - 118,896 placed
+     - -242.3 / -15,285
+     - -8.2
+     - 0.8% of tiles (global placement)
+     - not routed
+     - 15,762
+     - r02_trial_place_w4.rst

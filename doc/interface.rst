@@ -333,7 +333,7 @@ Timers count ticks of the lease clock: a timer started with N seconds ends betwe
 Binding table
 -------------
 
-The table holds WAYS x 512 bindings (2,048 at WAYS = 4). A binding is {key, family, address, expiry, static, origin}.
+The table holds WAYS x 512 bindings: 1,536 with the block's WAYS = 3. A binding is {key, family, address, expiry, static, origin}.
 A binding matches a check when it is valid, it is static or its expiry lies after the current second, and key (and,
 where an address is checked, family and address) are equal. A binding whose expiry has passed counts as free when a
 new binding is placed.
@@ -345,8 +345,8 @@ order:
   (new expiry and static flag) and raises one RENEW event. If there is none, the binding is placed in a free way of its
   key and raises INSTALL. If all of the key's ways are full, the table relocates other bindings (at most 16 moves) to
   make room. A relocation that fails leaves every binding in place, raises LEARN_FAIL with the key, lease and full
-  address, and counts one in CNT_LEARN_FAIL. The usable capacity at WAYS = 4 is 1,536 bindings: in 300
-  trials of the reference model with random keys, no install failed below 1,590.
+  address, and counts one in CNT_LEARN_FAIL. The usable capacity is 1,000 bindings at WAYS = 3: in
+  300 trials of the reference model with random keys, no install failed below 1,026.
 - A retire of {key, family, address} clears every valid binding with the same key, family and address, and raises one
   RETIRE event if it cleared any.
 - A lease of 2^31 seconds or more is stored as static and never expires. Otherwise the expiry is the current second

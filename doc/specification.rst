@@ -263,8 +263,8 @@ size, seeds 1000 to 1299):
      - 2,113 (82.5%)
      - 1,390 (54.3%)
 
-We state the usable capacity at WAYS = 4 as 1,536 bindings (75% of the slots), below the worst of the 300 trials, and
-the bench fills the table to it. The plan's aim of 95% is not reached with a 16-move walk. Longer walks would reach it
+The block is built with WAYS = 3 (see Memories), so we state its usable capacity as 1,000 bindings (65% of the 1,536
+slots), below the worst of the 300 trials, and the bench fills the table to it. The plan's aim of 95% is not reached with a 16-move walk. Longer walks would reach it
 (about 94% at 64 moves and 96% at 250 in a short model run of 10 trials), at the cost of learn-read slots and a longer
 path register, so the walk length stays an open item.
 
@@ -280,12 +280,16 @@ Memories
      - Organization
    * - Binding table
      - fakeram_256x128 (16.72 x 84 um)
-     - 4 x WAYS
+     - 4 x WAYS (12)
      - Way w, bank (index bit 8), word 0 or 1
    * - Event queue
      - fakeregfile_128x64 (8.36 x 33.6 um)
      - 2
      - Record bits 63:0 and 127:64, written on clk_core, read on clk_apb
+
+WAYS is 3. The requirements allow 3 to 5 and ask for the value whose placed cell count comes nearest the estimate of
+49,000; the first synthesis gave 83,932 cells at WAYS = 3 and 89,522 at WAYS = 4 (run record r01), so 3 is nearest.
+The block therefore has 12 table macros and 2 event-queue macros.
 
 Every macro address, data, enable and write pin is driven from a negative-edge flop beside the macro, so the macro's
 50 ps hold requirement is met by half a cycle rather than by hold buffers. Each column's channel also holds a
@@ -303,9 +307,10 @@ Floorplan
 ---------
 
 The outline is rectangular with the west edge 1.6 times the north edge, sized so that standard cells, taps and macros
-fill 52% of the core at the floorplan. The macros take 16 x 1,404.5 + 2 x 280.9 = 23,034 um2 at WAYS = 4. With the
-plan's estimate of 6,900 um2 of cells and taps, the core is (23,034 + 6,900) / 0.52 = 57,565 um2, which is 190 x 304 um.
-The flow recomputes the outline from the synthesized area by the same formula.
+fill 52% of the core at the floorplan. At WAYS = 3 the macros take 12 x 1,404.5 + 2 x 280.9 = 17,416 um2. With the
+12,605 um2 of synthesized standard cells (run r01) and about 300 um2 of taps, the core is
+(17,416 + 12,605 + 300) / 0.52 = 58,310 um2, which is 191 x 305 um, close to the plan's 190 x 304 um. The flow
+recomputes the outline from the synthesized area by the same formula.
 
 - West strip, about 47 um wide: the header pins, the clk_pkt input registers, the capture registers, the parser and
   the option walker. The 1,112 west pins spread along the whole edge in byte order on M4 and M6, with valid, last,
@@ -316,7 +321,7 @@ The flow recomputes the outline from the synthesized area by the same formula.
   190 - 142 = 48 um for the west strip and 304 - 252 = 52 um for the south strip. Sites abut back to back, so no macro
   pin faces another macro. The two banks of a way sit in one column where the grid allows, and the south-west site
   stays open for the check-and-learn logic, the hash and the buckets, where the header strip and the APB strip meet.
-  With WAYS = 3 the array is two columns of three sites and the check logic takes the freed width.
+  With WAYS = 3, as built, the array is two columns of three sites and the check logic takes the freed width.
 - South strip, about 40 um tall: the APB pins and logic, the core register file, the two regfile macros and the scan
   ports.
 - Gaps under 14 um beside macros are blocked, because such rows get no taps.
@@ -329,7 +334,7 @@ Power grid
 M1 to M7 carry signals and M8 and M9 the grid. The grid has M1 and M2 followpins, M5 straps over cells and macros
 (which also reach the macros' M4 supply pins), and an M8 and M9 mesh whose M9 straps are the block's supply pins. M6
 and M7 carry only via stacks. Static IR drop at the workload's power, with 3 mW for each 256x128 macro and 1 mW for
-each two-clock macro (50 mW of macros at WAYS = 4), must stay under 2% of the supply on each rail.
+each two-clock macro (38 mW of macros at WAYS = 3), must stay under 2% of the supply on each rail.
 
 Clock trees, hold and scan
 --------------------------
@@ -409,11 +414,11 @@ Budgets
    * - Item
      - Plan
    * - Macros
-     - 16 fakeram_256x128 and 2 fakeregfile_128x64 (23,034 um2) at WAYS = 4
+     - 12 fakeram_256x128 and 2 fakeregfile_128x64 (17,416 um2) at WAYS = 3
    * - Standard-cell area at the floorplan
      - about 6,900 um2 with taps
    * - Placed cells
-     - nearest 49,000, by the choice of WAYS (3 to 5)
+     - nearest 49,000, by the choice of WAYS (3 to 5); 83,932 synthesized at WAYS = 3 (run r01)
    * - Verdict latency
      - 4 clk_pkt cycles after the last beat, 7 allowed
    * - Throughput

@@ -326,7 +326,8 @@ not recorded and counts one in CNT_ND_LOST. A neighbor advertisement (ICMPv6 136
 verdict, whose target equals an entry's target and whose source MAC or port differs from the entry's, removes the entry
 with an ND_CONFLICT event. The owner of an address therefore stops another host from binding it by defending it in
 the usual way. An entry whose ND_DAD_TIME runs out is installed as {MAC, VLAN, port, target, IPv6} with the lease
-ND_LEASE and origin ND.
+ND_LEASE and origin ND. While the learn queue is full, a due entry waits in the table and is installed when the queue
+has room, so entries that run out together are all installed.
 
 Timers count ticks of the lease clock: a timer started with N seconds ends between N-1 and N seconds later.
 
@@ -351,8 +352,9 @@ order:
   RETIRE event if it cleared any.
 - A lease of 2^31 seconds or more is stored as static and never expires. Otherwise the expiry is the current second
   plus the lease.
-- Learn requests queue four deep in arrival order. A request that finds the queue full is dropped, counted in
-  CNT_LEARN_FAIL and reported with a LEARN_FAIL event.
+- Learn requests queue four deep in arrival order, and the table completes about one every four clk_pkt cycles
+  (more with relocation). A request from a header (ACK, NAK, DECLINE, RELEASE) that finds the queue full is dropped,
+  counted in CNT_LEARN_FAIL and reported with a LEARN_FAIL event. ND installs wait instead (see ND learning).
 
 Learn versus check: every header issued after a write was decided sees it. In practice a header whose last beat is
 accepted one clk_pkt cycle after the ACK that installs its binding, or later, is checked against the new binding.

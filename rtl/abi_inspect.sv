@@ -289,6 +289,7 @@ module abi_inspect (
   logic         nd_conflict;
   logic         nd_lost;
   logic         nd_install;
+  logic         install_blocked;
   abi_key_t     nd_read_key;
   logic [127:0] nd_read_target;
   logic         header_learn;
@@ -308,7 +309,7 @@ module abi_inspect (
     .commit_target   (action_address),
     .conflict        (nd_conflict),
     .lost            (nd_lost),
-    .install_blocked (header_learn),
+    .install_blocked (install_blocked),
     .install_valid   (nd_install),
     .read_key        (nd_read_key),
     .read_target     (nd_read_target),
@@ -324,6 +325,10 @@ module abi_inspect (
   logic [127:0] request_address;
 
   assign header_learn = stage[8] && (action_retire || found_valid);
+
+  // A due ND entry waits in its table while the learn queue is full, so a burst of entries
+  // that expire on one tick is installed in turn rather than dropped.
+  assign install_blocked = header_learn || !learn_ready;
   assign learn_valid = header_learn || nd_install;
   assign learn_fail = learn_valid && !learn_ready;
 

@@ -18,7 +18,7 @@ endtask
 task automatic run_learn_event_cases();
   int issued;
 
-  // A full learn queue drops the request with a count and an event
+  // A full learn queue drops a header's request with a count and an event, while a due ND entry waits
   learn_ready = 1'b0;
   void'(send(client(5'd13, HOST_A, 12'd0, 32'hC1, '0), 1'b0, 1'b0, message(DHCP_DISCOVER), REASON_DHCP_CLIENT));
   void'(send(server(12'd0, 32'hC1, HOST_A, 32'h0A00_00C1), 1'b0, 1'b0, ack(32'd7200), REASON_DHCP_SERVER_OK));
@@ -31,16 +31,17 @@ task automatic run_learn_event_cases();
   void'(send(probe(5'd7, HOST_C, TARGET + 11), 1'b0, 1'b0, no_options(), REASON_ND_PENDING));
   wait_seconds(3);
   config_regs.nd_learn = 1'b0;
-  learn_ready = 1'b1;
   expect_learn(1'b0, 1'b0, ORIGIN_DHCP, 1'b0, HOST_A, 12'd0, 5'd13, 128'h0A00_00C1, 32'd7200);
   expect_learn(1'b0, 1'b0, ORIGIN_DHCP, 1'b0, HOST_A, 12'd0, 5'd13, 128'h0A00_00C2, 32'hFFFF_FFFF);
   expect_learn(1'b0, 1'b1, ORIGIN_DHCP, 1'b0, HOST_A, 12'd0, 5'd13, 128'h0A00_00C3, 32'd0);
-  expect_nd_install(1'b0, HOST_C, 5'd7, TARGET + 11, 32'hFFFF_FFFF);
   expect_event(EVENT_LEARN_FAIL, 1'b0, 1'b0, HOST_A, 12'd0, 5'd13, 32'd7200, 128'h0A00_00C1);
   expect_event(EVENT_LEARN_FAIL, 1'b0, 1'b1, HOST_A, 12'd0, 5'd13, 32'hFFFF_FFFF, 128'h0A00_00C2);
   expect_event(EVENT_LEARN_FAIL, 1'b0, 1'b0, HOST_A, 12'd0, 5'd13, 32'd0, 128'h0A00_00C3);
-  expect_event(EVENT_LEARN_FAIL, 1'b1, 1'b1, HOST_C, 12'd5, 5'd7, 32'hFFFF_FFFF, TARGET + 11);
-  expect_count(COUNT_LEARN_FAIL, 4);
+  expect_count(COUNT_LEARN_FAIL, 3);
+  expect_quiet();
+  learn_ready = 1'b1;
+  wait_cycles(12);
+  expect_nd_install(1'b1, HOST_C, 5'd7, TARGET + 11, 32'hFFFF_FFFF);
   expect_quiet();
 
   // Masked types never enter

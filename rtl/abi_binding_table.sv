@@ -30,12 +30,14 @@ module abi_binding_table #(
 
   // Initialization
   logic init_active;
+  logic init_last;
   logic [7:0] init_address;
 
   abi_table_init u_init (
     .clk     (clk),
     .rst     (rst),
     .active  (init_active),
+    .last    (init_last),
     .address (init_address)
   );
 
@@ -57,13 +59,14 @@ module abi_binding_table #(
   end
 
   // Write codewords
-  // The initialization writes encode an all-zero word, whose codeword is all zero.
+  // We encode the request straight from its flops and let every site zero its column stage
+  // during initialization. The all-zero word has the all-zero codeword, and no flip is applied then.
   logic [1:0][119:0] write_data;
   logic [1:0][127:0] encoded;
   logic [1:0][127:0] flip;
   logic [1:0][127:0] codeword;
 
-  assign write_data = init_active ? '0 : request_data;
+  assign write_data = request_data;
 
   for (genvar k = 0; k < 2; k++) begin : encode
     abi_ecc_encode u_encode (
@@ -105,13 +108,11 @@ module abi_binding_table #(
   // Ways
   for (genvar w = 0; w < WAYS; w++) begin : way
     logic written;
-    logic [7:0] address;
     logic [1:0][1:0][127:0] bank_data;
     logic column_bank;
     logic macro_bank;
 
     assign written = write_enable && request_way == 3'(w);
-    assign address = init_active ? init_address : request_index[w][7:0];
 
     for (genvar b = 0; b < 2; b++) begin : bank
       logic selected;
@@ -119,18 +120,20 @@ module abi_binding_table #(
       logic write;
 
       assign selected = request_index[w][8] == 1'(b);
-      assign enable = init_active || (selected && (read_enable || written));
-      assign write = init_active || (selected && written);
+      assign enable = selected && (read_enable || written);
+      assign write = selected && written;
 
       for (genvar k = 0; k < 2; k++) begin : word
         abi_table_site u_site (
-          .clk        (clk),
-          .rst        (rst),
-          .enable     (enable),
-          .write      (write),
-          .address    (address),
-          .write_data (codeword[k]),
-          .read_data  (bank_data[b][k])
+          .clk          (clk),
+          .rst          (rst),
+          .init_last    (init_last),
+          .init_address (init_address),
+          .enable       (enable),
+          .write        (write),
+          .address      (request_index[w][7:0]),
+          .write_data   (codeword[k]),
+          .read_data    (bank_data[b][k])
         );
       end
     end

@@ -26,8 +26,10 @@ module abi_dhcp_walker #(
   // later when tagged. Positions count from beat byte 26.
   localparam int AREA_LOW = 26;
   localparam int POSITIONS = 128 - AREA_LOW;
+  localparam int OUTSIDE = POSITIONS;
   localparam logic [6:0] STOP = 7'd127;
-  localparam logic [6:0] TAGGED_START = 7'd4;
+  localparam int TAGGED_BYTE = 4;
+  localparam logic [6:0] TAGGED_START = 7'(TAGGED_BYTE);
   localparam logic [2:0] WALK_CYCLES = 3'd5;
   localparam logic [31:0] MAGIC_COOKIE = 32'h63825363;
 
@@ -64,12 +66,37 @@ module abi_dhcp_walker #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // One-hot form of a position in the area
+  function automatic logic [POSITIONS-1:0] one_hot(input logic [6:0] position);
+    for (int p = 0; p < POSITIONS; p++) begin
+      one_hot[p] = position == 7'(p);
+    end
+  endfunction
+
+  // One-hot link of the option at area position p, taken from the beat by compares on the
+  // type and length bytes instead of by decoding the sum of position and length.
+  function automatic logic [OUTSIDE:0] start_link(input int p, input logic [7:0] option_type, input logic [7:0] option_length);
+    logic skip;
+    logic stop;
+    skip = option_type == 8'd0;
+    stop = option_type == 8'd255;
+    for (int q = 0; q < POSITIONS; q++) begin
+      if (q == p + 1) begin
+        start_link[q] = skip;
+      end else if (q >= p + 2) begin
+        start_link[q] = !skip && !stop && option_length == 8'(q - p - 2);
+      end else begin
+        start_link[q] = 1'b0;
+      end
+    end
+    start_link[OUTSIDE] = stop || (!skip && {1'b0, option_length} >= 9'(POSITIONS - p - 2));
+  endfunction
+
   logic [POSITIONS-1:0][6:0] next_start;
   logic [POSITIONS-1:0][1:0] kind_start;
   logic [POSITIONS-1:0][6:0] capture_next;
   logic [POSITIONS-1:0][1:0] capture_kind;
   logic [127:0][6:0] next_view;
-  logic [127:0][1:0] kind_view;
   logic        table_clk;
   logic [2:0]  walk_cycles;
   logic        extract_first;
@@ -79,8 +106,22 @@ module abi_dhcp_walker #(
   logic [6:0]  second_position;
   logic [6:0]  third_position;
   logic [6:0]  fourth_position;
-  logic [1:0]  first_kind;
-  logic [1:0]  second_kind;
+  logic [POSITIONS-1:0] first_select;
+  logic [OUTSIDE:0] second_select;
+  logic [OUTSIDE:0] untagged_link;
+  logic [OUTSIDE:0] tagged_link;
+  logic [7:0]  third_high;
+  logic [15:0] third_low;
+  logic [7:0][6:0] group_link;
+  logic [POSITIONS-1:0] type_start;
+  logic [POSITIONS-1:0] requested_start;
+  logic [POSITIONS-1:0] lease_start;
+  logic        first_type;
+  logic        first_requested;
+  logic        first_lease;
+  logic        second_type;
+  logic        second_requested;
+  logic        second_lease;
   logic        cookie_ok;
   logic        type_found;
   logic        requested_found;
@@ -141,18 +182,46 @@ module abi_dhcp_walker #(
   for (genvar p = 0; p < 128; p++) begin : view
     if (p < POSITIONS) begin : area
       assign next_view[p] = capture_next[p];
-      assign kind_view[p] = capture_kind[p];
     end else begin : outside
       assign next_view[p] = STOP;
-      assign kind_view[p] = KIND_NONE;
     end
   end
 
+  // Start links
+  assign untagged_link = start_link(0, beat_data[AREA_LOW], beat_data[AREA_LOW + 1]);
+  assign tagged_link = start_link(TAGGED_BYTE, beat_data[AREA_LOW + TAGGED_BYTE], beat_data[AREA_LOW + TAGGED_BYTE + 1]);
+
   // Walk
-  assign third_position = next_view[second_position];
-  assign fourth_position = next_view[third_position];
-  assign first_kind = kind_view[first_position];
-  assign second_kind = kind_view[second_position];
+  // Both lookups are AND-OR trees on one-hot selects rather than 128:1 multiplexers on
+  // binary positions, because the binary selects fan out to every link and set the depth.
+  // The first link is read with the one-hot second position from the register, the second
+  // with the third position split into a high and a low one-hot group.
+  always_comb begin
+    third_position = '0;
+    for (int p = 0; p <= OUTSIDE; p++) begin
+      third_position |= {7{second_select[p]}} & next_view[p];
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      third_high[h] = third_position[6:4] == 3'(h);
+    end
+    for (int l = 0; l < 16; l++) begin
+      third_low[l] = third_position[3:0] == 4'(l);
+    end
+  end
+
+  always_comb begin
+    fourth_position = '0;
+    for (int h = 0; h < 8; h++) begin
+      group_link[h] = '0;
+      for (int l = 0; l < 16; l++) begin
+        group_link[h] |= {7{third_low[l]}} & next_view[16*h + l];
+      end
+      fourth_position |= {7{third_high[h]}} & group_link[h];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -176,11 +245,31 @@ module abi_dhcp_walker #(
     if (capture_third_enable) begin
       first_position <= vlan_tagged ? TAGGED_START : 7'd0;
       second_position <= vlan_tagged ? next_start[TAGGED_START] : next_start[0];
+      first_select <= vlan_tagged ? one_hot(TAGGED_START) : one_hot(7'd0);
+      second_select <= vlan_tagged ? tagged_link : untagged_link;
     end else begin
       first_position <= third_position;
       second_position <= fourth_position;
+      first_select <= one_hot(third_position);
+      second_select <= {fourth_position >= 7'(POSITIONS), one_hot(fourth_position)};
     end
   end
+
+  // Kinds at both positions
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      type_start[p] = capture_kind[p] == KIND_TYPE;
+      requested_start[p] = capture_kind[p] == KIND_REQUESTED;
+      lease_start[p] = capture_kind[p] == KIND_LEASE;
+    end
+  end
+
+  assign first_type = |(first_select & type_start);
+  assign first_requested = |(first_select & requested_start);
+  assign first_lease = |(first_select & lease_start);
+  assign second_type = |(second_select[POSITIONS-1:0] & type_start);
+  assign second_requested = |(second_select[POSITIONS-1:0] & requested_start);
+  assign second_lease = |(second_select[POSITIONS-1:0] & lease_start);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -192,17 +281,17 @@ module abi_dhcp_walker #(
       requested_found <= 1'b0;
       lease_found <= 1'b0;
     end else if (walk_cycles != 3'd0) begin
-      if (!type_found && (first_kind == KIND_TYPE || second_kind == KIND_TYPE)) begin
+      if (!type_found && (first_type || second_type)) begin
         type_found <= 1'b1;
-        type_position <= (first_kind == KIND_TYPE) ? first_position : second_position;
+        type_position <= first_type ? first_position : second_position;
       end
-      if (!requested_found && (first_kind == KIND_REQUESTED || second_kind == KIND_REQUESTED)) begin
+      if (!requested_found && (first_requested || second_requested)) begin
         requested_found <= 1'b1;
-        requested_position <= (first_kind == KIND_REQUESTED) ? first_position : second_position;
+        requested_position <= first_requested ? first_position : second_position;
       end
-      if (!lease_found && (first_kind == KIND_LEASE || second_kind == KIND_LEASE)) begin
+      if (!lease_found && (first_lease || second_lease)) begin
         lease_found <= 1'b1;
-        lease_position <= (first_kind == KIND_LEASE) ? first_position : second_position;
+        lease_position <= first_lease ? first_position : second_position;
       end
     end
   end

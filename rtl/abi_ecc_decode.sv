@@ -43,9 +43,23 @@ module abi_ecc_decode (
   // Correction
   // We flip on the syndrome alone and leave the 128-input parity tree out of the data path.
   // Only a double error can then flip a wrong bit, and that word is reported fatal and not used.
+  // The syndrome is split into a high and a low one-hot group first, so each syndrome bit
+  // drives a few decoder gates instead of all 120 compares.
+  logic [7:0] syndrome_high;
+  logic [15:0] syndrome_low;
+
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      syndrome_high[h] = syndrome[6:4] == 3'(h);
+    end
+    for (int l = 0; l < 16; l++) begin
+      syndrome_low[l] = syndrome[3:0] == 4'(l);
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 120; j++) begin
-      data[j] = codeword[j] ^ (syndrome == POSITION[7*j +: 7]);
+      data[j] = codeword[j] ^ (syndrome_high[POSITION[7*j + 4 +: 3]] & syndrome_low[POSITION[7*j +: 4]]);
     end
   end
 

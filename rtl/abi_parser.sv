@@ -77,8 +77,32 @@ module abi_parser #(
   logic [1:0] long_nd_match;
   logic [1:0] long_nd_target_match;
 
-  // Stage one results
+  // Stage one results, at the untagged [0] and tagged [1] offsets
   logic stage1_valid;
+  logic [1:0] type_arp_offsets;
+  logic [1:0] type_ipv4_offsets;
+  logic [1:0] type_ipv6_offsets;
+  logic [1:0] arp_format_ok_offsets;
+  logic [1:0] arp_sender_differs_offsets;
+  logic [1:0] arp_sender_zero_offsets;
+  logic [1:0] ipv4_udp_offsets;
+  logic [1:0] ipv4_source_zero_offsets;
+  logic [1:0] udp_client_offsets;
+  logic [1:0] udp_server_offsets;
+  logic [1:0] ipv6_icmp_offsets;
+  logic [1:0] ipv6_source_zero_offsets;
+  logic [1:0] icmp_nd_offsets;
+  logic [1:0] icmp_target_offsets;
+  logic [1:0] icmp_solicitation_offsets;
+  logic [1:0] long_arp_offsets;
+  logic [1:0] long_ipv4_offsets;
+  logic [1:0] long_ipv6_offsets;
+  logic [1:0] long_dhcp_offsets;
+  logic [1:0] long_nd_offsets;
+  logic [1:0] long_nd_target_offsets;
+  logic port_above;
+
+  // Offset select
   logic type_arp;
   logic type_ipv4;
   logic type_ipv6;
@@ -100,7 +124,6 @@ module abi_parser #(
   logic long_dhcp;
   logic long_nd;
   logic long_nd_target;
-  logic port_above;
 
   // Stage two results
   logic       is_dhcp;
@@ -171,29 +194,56 @@ module abi_parser #(
   always_ff @(posedge clk) begin
     if (first_valid) begin
       vlan_tagged <= outer_tag;
-      type_arp <= outer_tag ? inner_type == 16'h0806 : outer_type == 16'h0806;
-      type_ipv4 <= outer_tag ? inner_type == 16'h0800 : outer_type == 16'h0800;
-      type_ipv6 <= outer_tag ? inner_type == 16'h86DD : outer_type == 16'h86DD;
-      arp_format_ok <= arp_format_match[outer_tag];
-      arp_sender_differs <= ~arp_sender_match[outer_tag];
-      arp_sender_zero <= arp_sender_ip_zero[outer_tag];
-      ipv4_udp <= ipv4_udp_match[outer_tag];
-      ipv4_source_zero <= ipv4_source_is_zero[outer_tag];
-      udp_client <= udp_client_match[outer_tag];
-      udp_server <= udp_server_match[outer_tag];
-      ipv6_icmp <= ipv6_icmp_match[outer_tag];
-      ipv6_source_zero <= ipv6_source_is_zero[outer_tag];
-      icmp_nd <= icmp_nd_match[outer_tag];
-      icmp_target <= icmp_target_match[outer_tag];
-      icmp_solicitation <= icmp_solicitation_match[outer_tag];
-      long_arp <= long_arp_match[outer_tag];
-      long_ipv4 <= long_ipv4_match[outer_tag];
-      long_ipv6 <= long_ipv6_match[outer_tag];
-      long_dhcp <= long_dhcp_match[outer_tag];
-      long_nd <= long_nd_match[outer_tag];
-      long_nd_target <= long_nd_target_match[outer_tag];
+      type_arp_offsets <= {inner_type == 16'h0806, outer_type == 16'h0806};
+      type_ipv4_offsets <= {inner_type == 16'h0800, outer_type == 16'h0800};
+      type_ipv6_offsets <= {inner_type == 16'h86DD, outer_type == 16'h86DD};
+      arp_format_ok_offsets <= arp_format_match;
+      arp_sender_differs_offsets <= ~arp_sender_match;
+      arp_sender_zero_offsets <= arp_sender_ip_zero;
+      ipv4_udp_offsets <= ipv4_udp_match;
+      ipv4_source_zero_offsets <= ipv4_source_is_zero;
+      udp_client_offsets <= udp_client_match;
+      udp_server_offsets <= udp_server_match;
+      ipv6_icmp_offsets <= ipv6_icmp_match;
+      ipv6_source_zero_offsets <= ipv6_source_is_zero;
+      icmp_nd_offsets <= icmp_nd_match;
+      icmp_target_offsets <= icmp_target_match;
+      icmp_solicitation_offsets <= icmp_solicitation_match;
+      long_arp_offsets <= long_arp_match;
+      long_ipv4_offsets <= long_ipv4_match;
+      long_ipv6_offsets <= long_ipv6_match;
+      long_dhcp_offsets <= long_dhcp_match;
+      long_nd_offsets <= long_nd_match;
+      long_nd_target_offsets <= long_nd_target_match;
       port_above <= capture_port > 8'd23;
     end
+  end
+
+  // Offset select
+  // The tag picks the offset's results only in stage two, which keeps the tag compare
+  // and its fanout off the stage one compares.
+  always_comb begin
+    type_arp = type_arp_offsets[vlan_tagged];
+    type_ipv4 = type_ipv4_offsets[vlan_tagged];
+    type_ipv6 = type_ipv6_offsets[vlan_tagged];
+    arp_format_ok = arp_format_ok_offsets[vlan_tagged];
+    arp_sender_differs = arp_sender_differs_offsets[vlan_tagged];
+    arp_sender_zero = arp_sender_zero_offsets[vlan_tagged];
+    ipv4_udp = ipv4_udp_offsets[vlan_tagged];
+    ipv4_source_zero = ipv4_source_zero_offsets[vlan_tagged];
+    udp_client = udp_client_offsets[vlan_tagged];
+    udp_server = udp_server_offsets[vlan_tagged];
+    ipv6_icmp = ipv6_icmp_offsets[vlan_tagged];
+    ipv6_source_zero = ipv6_source_zero_offsets[vlan_tagged];
+    icmp_nd = icmp_nd_offsets[vlan_tagged];
+    icmp_target = icmp_target_offsets[vlan_tagged];
+    icmp_solicitation = icmp_solicitation_offsets[vlan_tagged];
+    long_arp = long_arp_offsets[vlan_tagged];
+    long_ipv4 = long_ipv4_offsets[vlan_tagged];
+    long_ipv6 = long_ipv6_offsets[vlan_tagged];
+    long_dhcp = long_dhcp_offsets[vlan_tagged];
+    long_nd = long_nd_offsets[vlan_tagged];
+    long_nd_target = long_nd_target_offsets[vlan_tagged];
   end
 
   // Stage two

@@ -3,8 +3,11 @@ module abi_table_init (
   input  logic       clk,
   input  logic       rst,
   output logic       active,
+  output logic       last,
   output logic [7:0] address
 );
+
+  assign last = active && address == 8'hFF;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -12,7 +15,7 @@ module abi_table_init (
       address <= 8'd0;
     end else if (active) begin
       address <= address + 8'd1;
-      if (address == 8'hFF) begin
+      if (last) begin
         active <= 1'b0;
       end
     end

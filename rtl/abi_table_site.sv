@@ -2,12 +2,27 @@
 module abi_table_site (
   input  logic         clk,
   input  logic         rst,
+  input  logic         init_last,
+  input  logic [7:0]   init_address,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
   input  logic [127:0] write_data,
   output logic [127:0] read_data
 );
+
+  // Initialization state
+  // Every site keeps its own copy of the init engine's active flop, so the zeroing of the
+  // column stage is driven locally and not by one flop across all sites.
+  logic initializing;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      initializing <= 1'b1;
+    end else if (init_last) begin
+      initializing <= 1'b0;
+    end
+  end
 
   // Column stage
   // Every site keeps its own copy of these registers, which synthesis would otherwise merge
@@ -22,14 +37,14 @@ module abi_table_site (
       column_enable <= 1'b0;
       column_write <= 1'b0;
     end else begin
-      column_enable <= enable;
-      column_write <= write;
+      column_enable <= initializing || enable;
+      column_write <= initializing || write;
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    column_address <= address;
-    column_data <= write_data;
+    column_address <= initializing ? init_address : address;
+    column_data <= initializing ? '0 : write_data;
   end
 
   // Macro input registers

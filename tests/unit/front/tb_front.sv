@@ -692,6 +692,37 @@ module tb_front;
     return options;
   endfunction
 
+  // Option list of random records, with the walked types and their lengths drawn often
+  function automatic byte_queue_t random_options();
+    byte_queue_t options;
+    logic [7:0] option_type;
+    int option_length;
+    while (options.size() < 110) begin
+      case ($urandom_range(0, 9))
+        0: option_type = 8'd0;
+        1, 2: option_type = 8'd53;
+        3: option_type = 8'd50;
+        4: option_type = 8'd51;
+        5: option_type = $urandom_range(0, 20) == 0 ? 8'd255 : 8'd1;
+        default: option_type = 8'($urandom_range(1, 254));
+      endcase
+      options.push_back(option_type);
+      if (option_type != 8'd0 && option_type != 8'd255) begin
+        case ($urandom_range(0, 7))
+          0: option_length = $urandom_range(0, 255);
+          1: option_length = $urandom_range(0, 2);
+          2, 3, 4: option_length = option_type == 8'd53 ? 1 : 4;
+          default: option_length = $urandom_range(0, 12);
+        endcase
+        options.push_back(8'(option_length));
+        for (int b = 0; b < option_length && options.size() < 110; b++) begin
+          options.push_back(8'($urandom));
+        end
+      end
+    end
+    return options;
+  endfunction
+
   function automatic Frame random_frame(bit one_beat);
     int pick = $urandom_range(0, one_beat ? 5 : 7);
     logic [47:0] mac = random_mac();
@@ -864,6 +895,15 @@ module tb_front;
     f.expected.dhcp_server = 1'b0;
     settle(f, 34);
     send_queue.push_back(f);
+    wait_idle();
+
+    // Random option lists, untagged and tagged, at full rate
+    for (int i = 0; i < 600; i++) begin
+      automatic logic [47:0] mac = random_mac();
+      send_queue.push_back(make_dhcp(mac, $urandom_range(0, 3) == 0, $urandom, mac, $urandom, $urandom,
+                                     $urandom_range(0, 1) == 0 ? 16'h8100 : 16'd0, 3, $urandom_range(0, 7) != 0,
+                                     random_options()));
+    end
     wait_idle();
 
     // Full rate, one-beat headers

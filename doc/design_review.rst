@@ -4,8 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and again later
 from the requirements and the plan alone. Each finding below is a concrete failing case worked through the plan, with
 its severity, the fix now in the specification, and the test or run that covers it. Findings R1 to R11 come from the
-first review and N1 to N5 from the second. The status column says what has been run; a finding whose test has not
-run yet says so.
+first review and N1 to N5 from the second.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +116,16 @@ run yet says so.
      - medium
      - The transaction records the requested address (option 50, else ciaddr), and a NAK retires exactly that one.
      - Bench run ``dhcp`` (NAK with a second binding under the same key)
+
+Status
+------
+
+Every bench run named above passes on the RTL of the commit that last changed this file, and so do the model tests.
+R8 and R10 are answered by the first placements: the half-cycle macro input paths had +92 ps (run r02, WAYS = 4) and
++104 ps (WAYS = 3) at the slow corner on ideal clocks, and the cell counts are in run r01. R5 and R11 wait for the
+first full sign-off run, which has not been made yet.
+
+Two covering tests are weaker than their findings. For N2, the capacity run sends a RELEASE and a renewal while
+relocations run, but nothing shows that a walk was in progress at that moment, and a unit-level mutant that removes a
+move's source recheck was not caught. For N4, the layout of a LEARN_FAIL event with a full IPv6 address is checked by
+the model tests and by the bench's event checks, but the bench reaches a failed relocation only indirectly.

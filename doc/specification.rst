@@ -106,8 +106,12 @@ Cycle numbers count clk_core cycles from the clk_pkt edge E that accepts the hea
      - Verdict in the clk_pkt output register
 
 The verdict therefore leaves 4 clk_pkt cycles after the last beat, against the requirement of 7, and the ingress
-buffer's depth of 7 is never reached. The DHCP option walker has the six core cycles between the issue and the
-decision for the third beat, at two options per cycle. Up to five headers are in flight at full rate, under the limit
+buffer's depth of 7 is never reached. The DHCP option walker has the six core cycles between the capture and the
+decision for the third beat: the first two options are known at the capture, the walk then follows one link per core
+cycle for five cycles, and the values are read in the three cycles after, so six options are reached. The plan asked
+for two options per cycle (ten in all); two chained lookups a cycle missed the clock by about 230 ps after placement,
+and a pipeline one clk_pkt cycle longer (latency 5) would give the walker room for ten again. The six options cover the
+usual order of client and server messages (53 first, then 50, 51 and 54 within the next few). Up to five headers are in flight at full rate, under the limit
 of eight that hdr_ready enforces.
 
 Units

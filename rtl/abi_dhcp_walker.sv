@@ -1,10 +1,11 @@
 // DHCP option walker for the third beat. While the beat waits in the clk_pkt input
 // register (phase 0) we work out, for every byte of the option area at once, where the
 // next option would start and whether an option 53, 50 or 51 of the expected length
-// starts there, and capture these links with the beat. The walk then follows two links
-// per core cycle for five cycles, and one shifter reads the three values at the first
-// positions found from the captured beat in the three cycles after. The result is
-// presented with walk_valid exactly WALK_LATENCY cycles after the header's hdr_issue.
+// starts there, and capture these links with the beat. The first two options are known at the
+// capture; the walk then follows one link per core cycle for five cycles, which reaches six
+// options, and AND-OR reads on the first positions found, decoded
+// one-hot, take the three values from the captured beat in the three cycles after. The
+// result is presented with walk_valid exactly WALK_LATENCY cycles after the header's hdr_issue.
 module abi_dhcp_walker #(
   parameter int OPTION_LOW = 22
 ) (
@@ -43,28 +44,6 @@ module abi_dhcp_walker #(
       network32[8*(3-i) +: 8] = bytes[i];
     end
   endfunction
-
-  // Option area moved down by a position. We shift by the large steps first, so each
-  // later stage needs fewer bytes and synthesis drops the rest.
-  function automatic logic [POSITIONS-1:0][7:0] shift_down(input logic [POSITIONS-1:0][7:0] bytes, input logic [6:0] position);
-    shift_down = bytes;
-    for (int k = 6; k >= 0; k--) begin
-      if (position[k]) begin
-        for (int i = 0; i < POSITIONS; i++) begin
-          shift_down[i] = (i + (1 << k) < POSITIONS) ? shift_down[i + (1 << k)] : 8'd0;
-        end
-      end
-    end
-  endfunction
-
-  // Only the bytes at the value are read from the shifted area.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [31:0] option_value(input logic [POSITIONS-1:0][7:0] bytes, input logic [6:0] position);
-    logic [POSITIONS-1:0][7:0] shifted;
-    shifted = shift_down(bytes, position);
-    option_value = network32(shifted[2 +: 4]);
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // One-hot form of a position in the area
   function automatic logic [POSITIONS-1:0] one_hot(input logic [6:0] position);
@@ -105,14 +84,10 @@ module abi_dhcp_walker #(
   logic [6:0]  first_position;
   logic [6:0]  second_position;
   logic [6:0]  third_position;
-  logic [6:0]  fourth_position;
   logic [POSITIONS-1:0] first_select;
   logic [OUTSIDE:0] second_select;
   logic [OUTSIDE:0] untagged_link;
   logic [OUTSIDE:0] tagged_link;
-  logic [7:0]  third_high;
-  logic [15:0] third_low;
-  logic [7:0][6:0] group_link;
   logic [POSITIONS-1:0] type_start;
   logic [POSITIONS-1:0] requested_start;
   logic [POSITIONS-1:0] lease_start;
@@ -129,7 +104,9 @@ module abi_dhcp_walker #(
   logic [6:0]  type_position;
   logic [6:0]  requested_position;
   logic [6:0]  lease_position;
-  logic [6:0]  value_position;
+  logic [POSITIONS-1:0] type_select;
+  logic [POSITIONS-1:0] value_select;
+  logic [7:0]  type_value;
   logic [31:0] value;
   logic [7:0]  message_type;
   logic [31:0] requested;
@@ -192,34 +169,13 @@ module abi_dhcp_walker #(
   assign tagged_link = start_link(TAGGED_BYTE, beat_data[AREA_LOW + TAGGED_BYTE], beat_data[AREA_LOW + TAGGED_BYTE + 1]);
 
   // Walk
-  // Both lookups are AND-OR trees on one-hot selects rather than 128:1 multiplexers on
-  // binary positions, because the binary selects fan out to every link and set the depth.
-  // The first link is read with the one-hot second position from the register, the second
-  // with the third position split into a high and a low one-hot group.
+  // One link per cycle: the lookup is an AND-OR tree on the one-hot second position rather
+  // than a 128:1 multiplexer on a binary one, because binary selects fan out to every link.
+  // Two chained lookups a cycle missed the clock by about 230 ps after placement.
   always_comb begin
     third_position = '0;
     for (int p = 0; p <= OUTSIDE; p++) begin
       third_position |= {7{second_select[p]}} & next_view[p];
-    end
-  end
-
-  always_comb begin
-    for (int h = 0; h < 8; h++) begin
-      third_high[h] = third_position[6:4] == 3'(h);
-    end
-    for (int l = 0; l < 16; l++) begin
-      third_low[l] = third_position[3:0] == 4'(l);
-    end
-  end
-
-  always_comb begin
-    fourth_position = '0;
-    for (int h = 0; h < 8; h++) begin
-      group_link[h] = '0;
-      for (int l = 0; l < 16; l++) begin
-        group_link[h] |= {7{third_low[l]}} & next_view[16*h + l];
-      end
-      fourth_position |= {7{third_high[h]}} & group_link[h];
     end
   end
 
@@ -248,10 +204,10 @@ module abi_dhcp_walker #(
       first_select <= vlan_tagged ? one_hot(TAGGED_START) : one_hot(7'd0);
       second_select <= vlan_tagged ? tagged_link : untagged_link;
     end else begin
-      first_position <= third_position;
-      second_position <= fourth_position;
-      first_select <= one_hot(third_position);
-      second_select <= {fourth_position >= 7'(POSITIONS), one_hot(fourth_position)};
+      first_position <= second_position;
+      second_position <= third_position;
+      first_select <= second_select[POSITIONS-1:0];
+      second_select <= {third_position >= 7'(POSITIONS), one_hot(third_position)};
     end
   end
 
@@ -307,12 +263,37 @@ module abi_dhcp_walker #(
   end
 
   // Values
-  assign value_position = extract_first ? type_position : extract_second ? requested_position : lease_position;
-  assign value = option_value(capture_options[127:AREA_LOW], value_position);
+  // We decode the select of the address and the lease a cycle ahead, to keep the
+  // decoder off the read. The positions hold until then, because the next third beat
+  // comes at least nine cycles later.
+  assign type_select = one_hot(type_position);
 
   always_ff @(posedge clk) begin
     if (extract_first) begin
-      message_type <= value[31:24];
+      value_select <= one_hot(requested_position);
+    end else if (extract_second) begin
+      value_select <= one_hot(lease_position);
+    end
+  end
+
+  always_comb begin
+    type_value = '0;
+    value = '0;
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (p + 2 < POSITIONS) begin
+        type_value |= capture_options[AREA_LOW + p + 2] & {8{type_select[p]}};
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (p + 2 + k < POSITIONS) begin
+          value[8*(3-k) +: 8] |= capture_options[AREA_LOW + p + 2 + k] & {8{value_select[p]}};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (extract_first) begin
+      message_type <= type_value;
     end
     if (extract_second) begin
       requested <= value;

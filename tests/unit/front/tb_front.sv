@@ -6,7 +6,7 @@ module tb_front;
   localparam int INIT_CYCLES = 40;
   localparam int RESET_PKT_CYCLES = 16;
   localparam int VERDICT_EDGES = 4;
-  localparam int WALK_OPTIONS = 10;
+  localparam int WALK_OPTIONS = 6;
 
   // Clocks: clk_core 6 units, clk_pkt three times slower and rising with it
   logic clk_core = 1'b0;

@@ -38,3 +38,23 @@ SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
      - not routed
      - 15,762
      - r02_trial_place_w4.rst
+   * - r03
+     - detailed placement
+     - 3
+     - 86,714 placed
+     - -217.4 / -19,384
+     - -1.9 (shift clocks)
+     - not reached
+     - not routed
+     - about 15,300
+     - r03_place_w3.rst
+   * - r04
+     - detailed placement
+     - 3
+     - 89,001 placed
+     - -233.2 / -43,959
+     - -1.9 (shift clocks)
+     - not reached
+     - not routed
+     - about 15,700
+     - r03_place_w3.rst

@@ -356,9 +356,11 @@ order:
   (more with relocation). A request from a header (ACK, NAK, DECLINE, RELEASE) that finds the queue full is dropped,
   counted in CNT_LEARN_FAIL and reported with a LEARN_FAIL event. ND installs wait instead (see ND learning).
 
-Learn versus check: every header issued after a write was decided sees it. In practice a header whose last beat is
-accepted one clk_pkt cycle after the ACK that installs its binding, or later, is checked against the new binding.
-Between an ACK and a frame of the same host in the same or earlier cycle, the order is free.
+Learn versus check: a write to the table is seen by every header whose check compare comes in the core cycle after
+the write was decided, or later. An ACK's install is decided a few clk_pkt cycles after the ACK itself, because the
+transaction search, the learn queue and the learn read come first: with an empty learn queue and no relocation, a
+header whose last beat is accepted 6 clk_pkt cycles or more after the ACK's last beat is checked against the new
+binding. For a header of the same host accepted earlier, the order is free. A retire behaves alike.
 
 When AGING is on, idle table slots walk every index: expired bindings are cleared with an EXPIRE event. When SCRUB is
 on, the same walk writes back words whose single-bit error was corrected. A word with an uncorrectable error counts as

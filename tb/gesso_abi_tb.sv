@@ -16,8 +16,8 @@ module gesso_abi_tb;
   // Idle clk_pkt cycles after each DHCP ACK of a bulk bind, so that the learn queue never overflows
   localparam int ACK_SPACING = 6;
 
-  // Past 2^17 and 2^18 seconds, where a narrow expiry field would have let the 8-day lease lapse
-  localparam int LONG_RUN_SECONDS = 200000;
+  // Past 2^17 and past 166912 seconds, where an expiry field of 17 to 19 bits would have let the 8-day lease lapse
+  localparam int LONG_RUN_SECONDS = 170000;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -650,6 +650,29 @@ module gesso_abi_tb;
     return {64'h2001_0db8_0000_0a00, 16'(port), 16'h0, 16'(host), 16'h0010};
   endfunction
 
+  // A MAC from base, changed in its low 24 bits only, whose key lands on the given index of one or two ways
+  function automatic logic [47:0] colliding_mac(logic [47:0] base, logic [11:0] vlan, logic [4:0] port, int way_a,
+                                                logic [8:0] index_a, int way_b = -1, logic [8:0] index_b = 0);
+    logic [47:0] mac;
+    logic [8:0] at_a;
+    logic [8:0] at_b;
+    int flip;
+    mac = base;
+    at_a = model.hash.index(mac, vlan, port, way_a);
+    at_b = way_b >= 0 ? model.hash.index(mac, vlan, port, way_b) : index_b;
+    for (int step = 1; step < (1 << 24); step++) begin
+      if (at_a == index_a && at_b == index_b) return mac;
+
+      // Gray code order, so each step flips one bit
+      flip = $clog2(step & -step);
+      mac[flip] = !mac[flip];
+      at_a ^= model.hash.matrix[way_a][17 + flip];
+      if (way_b >= 0) at_b ^= model.hash.matrix[way_b][17 + flip];
+    end
+    fail("no MAC lands on the wanted slots");
+    return mac;
+  endfunction
+
   function automatic logic [31:0] new_xid();
     return random32();
   endfunction
@@ -744,6 +767,34 @@ module gesso_abi_tb;
                      model.bindings_slack));
   endtask
 
+  // One counter read now, with the model advanced to this cycle
+  task automatic check_counter(int index, string where);
+    logic [31:0] value;
+    model.advance(core_cycles);
+    reg_read(REG_COUNTERS + 12'(4 * index), value);
+    checks++;
+    if (longint'(value) < model.count_low[index] || longint'(value) > model.count_high[index])
+      fail($sformatf("%s: counter at 0x%03h reads %0d, expected %0d..%0d", where, REG_COUNTERS + 12'(4 * index),
+                     value, model.count_low[index], model.count_high[index]));
+    model.count_cleared(index);
+  endtask
+
+  // Returns in the core cycle after a SECONDS read saw the lease clock tick
+  task automatic wait_tick(output longint tick_seen);
+    logic [31:0] first;
+    logic [31:0] value;
+    int polls;
+    reg_read(REG_SECONDS, first);
+    polls = 0;
+    do begin
+      reg_read(REG_SECONDS, value);
+      polls++;
+    end while (value == first && polls < 2000);
+    checks++;
+    if (value == first) fail("SECONDS does not count");
+    tick_seen = core_cycles;
+  endtask
+
   // Checkpoints run in their own process for the same reason as the APB transfers
   int checkpoint_issued;
   int checkpoint_finished;
@@ -806,6 +857,35 @@ module gesso_abi_tb;
     logic [31:0] status;
     model.retire(mac, vlan, port, family, address, core_cycles, core_cycles + 4000, "software");
     table_command(TABLE_RETIRE, mac, vlan, port, family, address, 0, 0, 0, status);
+  endtask
+
+  // Raw read of the slot that the model places a binding in, field by field
+  task automatic check_slot(int entry_index, string where);
+    entry_t entry;
+    logic [31:0] status;
+    logic [31:0] value;
+    int polls;
+    entry = model.entries[entry_index];
+    if (entry.way < 0) return;
+    reg_write(REG_TBL_CMD, {16'h0, 3'(entry.way), 9'(entry.index), 2'h0, 2'(TABLE_RAW_READ)});
+    polls = 0;
+    do begin
+      reg_read(REG_TBL_CMD, status);
+      polls++;
+    end while (status[31] && polls < 200);
+    where = $sformatf("%s, raw read of way %0d index %0d", where, entry.way, entry.index);
+    reg_check(REG_TBL_MAC_LO, entry.mac[31:0], '1, {where, ": MAC low"});
+    reg_check(REG_TBL_MAC_HI, {16'h0, entry.mac[47:32]}, 32'hffff, {where, ": MAC high"});
+    reg_check(REG_TBL_KEY, {1'b1, 5'h0, entry.is_static, entry.family, 3'h0, entry.port, 4'h0, entry.vlan},
+              32'h831f_0fff, {where, ": key"});
+    for (int i = 0; i < 4; i++)
+      if (entry.family || i == 0) reg_check(REG_TBL_ADDR0 + 12'(4 * i), entry.address[32*i +: 32], '1,
+                                            {where, ": address"});
+    reg_read(REG_TBL_LEASE, value);
+    checks++;
+    if (entry.is_static ? value != 0 : longint'(value) < entry.expiry_low || longint'(value) > entry.expiry_high)
+      fail($sformatf("%s: expiry reads %0d, expected %0d..%0d", where, value, entry.expiry_low,
+                     entry.expiry_high));
   endtask
 
   // Resets
@@ -1067,6 +1147,8 @@ module gesso_abi_tb;
     byte_queue_t no_options;
     int port;
     int vlan;
+    int lengths[$];
+    longint tick_seen;
 
     set_tick_div(9999);
     reg_write(REG_DHCP_TIMEOUT, 2);
@@ -1214,6 +1296,34 @@ module gesso_abi_tb;
     unused = send(abi_frames::ipv4_frame(9, 90, host_mac(9, 3), 32'h0a00_5a03, 32'h0a63_0001, 6, 1), REASON_BOUND);
     checkpoint("dhcp parsing");
 
+    // Requested address and lease options ahead of the message type
+    dhcp_request(9, 90, host_mac(9, 6), 32'h0a00_5a06, 32'h6666_0006);
+    settle(0);
+    prefix = {8'd50, 8'd4, 8'h0a, 8'h00, 8'h5a, 8'h06};
+    unused = send(abi_frames::dhcp_frame(9, 90, host_mac(9, 6), 0, DHCP_DECLINE, 32'h6666_0007, host_mac(9, 6), 0, 0, 0, 0,
+                                         0, 0, 0, prefix), REASON_DHCP_CLIENT);
+    prefix = {8'd51, 8'd4, 8'h00, 8'h01, 8'h51, 8'h80};
+    unused = send(abi_frames::dhcp_frame(SERVER_PORT, 90, SERVER_MAC, 1, DHCP_ACK, 32'h6666_0008, host_mac(9, 7), 0,
+                                         32'h0a00_5a07, 0, 0, 0, 0, 0, prefix), REASON_DHCP_SERVER_OK);
+    settle(0);
+    unused = send(abi_frames::ipv4_frame(9, 90, host_mac(9, 6), 32'h0a00_5a06, 32'h0a63_0001), REASON_NO_BINDING);
+
+    // Requested address as the second to fifth option walked
+    for (int i = 0; i < 4; i++) dhcp_request(9, 90, host_mac(9, 8 + i), 32'h0a00_5a08 + 32'(i), 32'h6666_0010 + 32'(i));
+    settle(0);
+    for (int i = 0; i < 4; i++) begin
+      prefix.delete();
+      for (int k = 0; k < i; k++) prefix = {prefix, 8'd12, 8'd1, 8'h61};
+      unused = send(abi_frames::dhcp_frame(9, 90, host_mac(9, 8 + i), 0, DHCP_DECLINE, 32'h6666_0020 + 32'(i),
+                                           host_mac(9, 8 + i), 0, 0, 1, 32'h0a00_5a08 + 32'(i), 0, 0, 0, prefix),
+                    REASON_DHCP_CLIENT);
+    end
+    settle(0);
+    for (int i = 0; i < 4; i++)
+      unused = send(abi_frames::ipv4_frame(9, 90, host_mac(9, 8 + i), 32'h0a00_5a08 + 32'(i), 32'h0a63_0001),
+                    REASON_NO_BINDING);
+    checkpoint("dhcp options ahead of the type");
+
     // 46 concurrent exchanges: two hosts on each untrusted port, answered in reverse order
     for (int h = 11; h <= 12; h++)
       for (int p = 0; p < 23; p++)
@@ -1284,6 +1394,56 @@ module gesso_abi_tb;
     unused = send(abi_frames::ipv4_frame(13, 130, host_mac(13, 1), host_ip(13, 1), 32'h0a63_0001), REASON_NO_BINDING);
     unused = send(abi_frames::ipv4_frame(14, 140, host_mac(14, 1), host_ip(14, 1), 32'h0a63_0001), REASON_BOUND);
     checkpoint("dhcp timeout");
+
+    // Option walk with an option of many lengths at every position before the message type
+    lengths = {0, 1, 2, 3, 4, 5, 6, 7, 8, 16, 32, 64};
+    mac = host_mac(15, 1);
+    for (int tags = 0; tags < 2; tags++) begin
+      for (int position = 0; position < 97; position++) begin
+        foreach (lengths[k]) begin
+          if (position + lengths[k] + 6 > 102 - 4 * tags) continue;
+          if (tags && !(lengths[k] inside {1, 4, 7})) continue;
+          prefix.delete();
+          if (position == 1) prefix.push_back(8'd0);
+          if (position >= 2) begin
+            prefix.push_back(8'd12);
+            prefix.push_back(8'(position - 2 - position % 2));
+            for (int i = 0; i < position - 2 - position % 2; i++) prefix.push_back(8'hff);
+            if (position % 2 == 1) prefix.push_back(8'd0);
+          end
+          prefix.push_back(8'd60);
+          prefix.push_back(8'(lengths[k]));
+          for (int i = 0; i < lengths[k]; i++) prefix.push_back(8'hff);
+          frame = abi_frames::dhcp_frame(15, 150, mac, 0, 8, 32'h7e00_0000 + 32'(position), mac, 0, 0, 0, 0, 0, 0,
+                                         tags, prefix);
+          for (int i = 283 + 4 * tags + prefix.size() + 3; i < THIRD_BEAT_END; i++) frame.put8(i, 8'hff);
+          unused = send(frame, REASON_DHCP_CLIENT);
+          while (tx_queue.size() > 32) @(posedge clk_pkt);
+        end
+      end
+    end
+    checkpoint("dhcp option positions");
+
+    // Every transaction entry times out at the same tick, not a second early
+    set_trust(0);
+    set_tick_div(2999);
+    reg_write(REG_DHCP_TIMEOUT, 2);
+    model.dhcp_timeout = 2;
+    settle(0);
+    clear_counters();
+    wait_tick(tick_seen);
+    wait_core(600);
+    for (int h = 0; h < 2; h++)
+      for (int p = 0; p < 24; p++)
+        unused = send(abi_frames::dhcp_frame(p, port_vlan(p), host_mac(p, 50 + h), 0, DHCP_DISCOVER, host_xid(p, 50 + h),
+                                             host_mac(p, 50 + h)), REASON_DHCP_CLIENT);
+    drain();
+    wait_core(tick_seen + 3250 - core_cycles);
+    check_counter(COUNT_TXN_LOST, "transactions a second before their timeout");
+    wait_core(tick_seen + 7600 - core_cycles);
+    check_counter(COUNT_TXN_LOST, "transactions after their timeout");
+    set_trust(24'(1) << SERVER_PORT);
+    checkpoint("dhcp timeout of every entry");
     $display("FIGURE verdict_latency %0d", worst_latency_multi > worst_latency ? worst_latency_multi : worst_latency);
   endtask
 
@@ -1295,6 +1455,7 @@ module gesso_abi_tb;
     logic [127:0] target;
     logic [127:0] variant;
     logic [47:0] mac;
+    longint tick_seen;
 
     set_tick_div(1999);
     set_trust(24'(1) << SERVER_PORT);
@@ -1407,6 +1568,64 @@ module gesso_abi_tb;
     settle(0);
     unused = send(abi_frames::ipv6_frame(18, 24, host_mac(18, 1), host_ip6(18, 1), 128'h1), REASON_NO_BINDING);
     checkpoint("nd learning off");
+
+    // ND other than NS from the unspecified address is checked by that address; tagged ND
+    mac = host_mac(2, 1);
+    target = host_ip6(2, 1);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 133, 128'h0), REASON_ADDRESS_MISMATCH);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 134, 128'h0), REASON_ADDRESS_MISMATCH);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 136, host_ip6(2, 12)), REASON_ADDRESS_MISMATCH);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 137, host_ip6(2, 12)), REASON_ADDRESS_MISMATCH);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 133, 128'h0, 1), REASON_ADDRESS_MISMATCH);
+    unused = send(abi_frames::nd_frame(2, 20, host_mac(2, 7), 128'h0, 133, 128'h0), REASON_NO_BINDING);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 135, host_ip6(2, 12), 1), REASON_PROBE);
+    unused = send(abi_frames::nd_frame(2, 20, mac, target, 136, target, 1), REASON_BOUND);
+    frame = abi_frames::nd_frame(2, 20, mac, target, 135, host_ip6(2, 12), 1);
+    frame.length = 81;
+    unused = send(frame, REASON_MALFORMED);
+    frame = abi_frames::nd_frame(2, 20, mac, target, 133, 128'h0, 1);
+    frame.length = 61;
+    unused = send(frame, REASON_MALFORMED);
+    frame = abi_frames::ipv6_frame(2, 20, mac, target, 128'h1, 17, 1);
+    frame.put8(18 + 40, 8'd135);
+    unused = send(frame, REASON_BOUND);
+    frame = abi_frames::ipv6_frame(2, 20, mac, target, 128'h1, 17);
+    frame.put8(14 + 40, 8'd135);
+    unused = send(frame, REASON_BOUND);
+    checkpoint("nd unspecified source and tags");
+
+    // A binding of the unspecified address passes ND other than NS from it
+    table_install(mac, 20, 5'd2, 1, 128'h0, 32'hffff_ffff);
+    settle(0);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 133, 128'h0), REASON_BOUND);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 136, host_ip6(2, 12)), REASON_BOUND);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 135, host_ip6(2, 12)), REASON_PROBE);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 133, 128'h0, 1), REASON_BOUND);
+    unused = send(abi_frames::ipv6_frame(2, 20, mac, 128'h0, 128'h1), REASON_BOUND);
+    table_retire(mac, 20, 5'd2, 1, 128'h0);
+    settle(0);
+    unused = send(abi_frames::nd_frame(2, 20, mac, 128'h0, 133, 128'h0), REASON_ADDRESS_MISMATCH);
+    checkpoint("nd unspecified address bound");
+
+    // Every pending entry installs at the same tick, not a second early
+    set_ctrl(CTRL_ND_LEARN | CTRL_AGING | CTRL_SCRUB);
+    set_tick_div(2999);
+    reg_write(REG_ND_DAD_TIME, 2);
+    model.nd_dad_time = 2;
+    settle(0);
+    wait_tick(tick_seen);
+    wait_core(600);
+    for (int i = 0; i < 8; i++)
+      unused = send(abi_frames::nd_frame(i, 25, host_mac(i, 3), 128'h0, 135, host_ip6(i, 3), i % 2), REASON_ND_PENDING);
+    drain();
+    wait_core(tick_seen + 3250 - core_cycles);
+    for (int i = 0; i < 8; i++)
+      unused = send(abi_frames::ipv6_frame(i, 25, host_mac(i, 3), host_ip6(i, 3), 128'h1), REASON_NO_BINDING);
+    drain();
+    wait_core(tick_seen + 7900 - core_cycles);
+    for (int i = 0; i < 8; i++)
+      unused = send(abi_frames::ipv6_frame(i, 25, host_mac(i, 3), host_ip6(i, 3), 128'h1), REASON_BOUND);
+    checkpoint("nd pending timers");
   endtask
 
   // ARP and IP sources
@@ -1536,12 +1755,42 @@ module gesso_abi_tb;
     unused = send(abi_frames::ipv4_frame(3, 103, host_mac(3, 5), 32'h0b0b_0b0b, 32'h0a63_0001), REASON_NO_BINDING);
     unused = send(abi_frames::ipv4_frame(3, 103, host_mac(3, 1), host_ip(3, 1), 32'h0a63_0001), REASON_BOUND);
     checkpoint("trusted port");
+
+    // Frames of a host from the cycle after its ACK on, and after its RELEASE
+    for (int gap = 0; gap < 6; gap++) begin
+      mac = host_mac(10, 20 + gap);
+      address = host_ip(10, 20 + gap);
+      unused = send(abi_frames::dhcp_frame(10, 110, mac, 0, DHCP_REQUEST, 32'h9a00_0000 + 32'(gap), mac, 0, 0, 1,
+                                           address), REASON_DHCP_CLIENT);
+      send_idle(12);
+      unused = send(abi_frames::dhcp_frame(SERVER_PORT, 110, SERVER_MAC, 1, DHCP_ACK, 32'h9a00_0000 + 32'(gap), mac, 0,
+                                           address), REASON_DHCP_SERVER_OK);
+      send_idle(gap);
+      for (int i = 0; i < 3; i++) begin
+        if (gap + 1 + i >= LEARN_VISIBLE_CYCLES)
+          unused = send(abi_frames::ipv4_frame(10, 110, mac, address, 32'h0a63_0001), REASON_BOUND);
+        else
+          unused = send(abi_frames::ipv4_frame(10, 110, mac, address, 32'h0a63_0001));
+      end
+      send_idle(20);
+      unused = send(abi_frames::dhcp_frame(10, 110, mac, 0, DHCP_RELEASE, 32'h9b00_0000 + 32'(gap), mac, address),
+                    REASON_DHCP_CLIENT);
+      send_idle(gap);
+      for (int i = 0; i < 3; i++) unused = send(abi_frames::ipv4_frame(10, 110, mac, address, 32'h0a63_0001));
+      send_idle(20);
+    end
+    checkpoint("learn against check");
   endtask
 
   // Rate limiter
 
   task automatic test_rate();
     int unused;
+    logic [47:0] keys[6];
+    logic [8:0] key_index[WAYS];
+    logic [10:0] planned[$];
+    bit usable;
+    int relocation_order[5] = '{1, 2, 4, 5, 3};
     int tags[$];
     int passed;
     logic [47:0] mac;
@@ -1632,6 +1881,78 @@ module gesso_abi_tb;
     set_rate(CLASS_LIMIT_ARP, 0, 300);
     for (int i = 0; i < 10; i++) unused = send(abi_frames::arp_frame(4, 104, mac, mac, host_ip(4, 1), 32'h0a63_0001), REASON_BOUND);
     checkpoint("rate off");
+
+    // An install whose three slots are all held: the occupant of way 0 can move at once, the second address of
+    // a key in way 1 can move to its way 2, and the occupant of way 2 only after one of its own occupants moves.
+    // Keys: 0 the new one, 1 and 2 in ways 0 and 1, 3 in way 2, 4 and 5 in the way 0 and way 1 slots of key 3.
+    set_rate(CLASS_LIMIT_DHCP, 0, 0);
+    set_event_mask(16'h01fe & ~(16'h1 << EVENT_INSTALL));
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      keys[0] = {8'h02, 8'hc0, random32()};
+      for (int w = 0; w < WAYS; w++) key_index[w] = model.hash.index(keys[0], 111, 5'd11, w);
+      for (int k = 1; k <= 3; k++) keys[k] = colliding_mac({8'h02, 8'(8'hc0 + k), random32()}, 111, 5'd11, k - 1,
+                                                           key_index[k - 1]);
+      for (int k = 4; k <= 5; k++) keys[k] = colliding_mac({8'h02, 8'(8'hc0 + k), random32()}, 111, 5'd11, k - 4,
+                                                           model.hash.index(keys[3], 111, 5'd11, k - 4));
+
+      // Every slot of keys 1, 2, 4 and 5 and key 3's way 2 slot must differ and be free
+      planned.delete();
+      for (int k = 1; k <= 5; k++)
+        for (int w = 0; w < WAYS; w++)
+          if (k != 3 || w == 2) planned.push_back({2'(w), model.hash.index(keys[k], 111, 5'd11, w)});
+      usable = 1;
+      foreach (planned[i]) begin
+        if (model.slot_owner(planned[i] >> 9, planned[i] & 11'h1ff) >= 0) usable = 0;
+        for (int j = 0; j < i; j++) if (planned[j] == planned[i]) usable = 0;
+      end
+      if (usable) break;
+    end
+    checks++;
+    if (!usable) fail("relocation setup: no key set gives distinct free slots");
+    foreach (relocation_order[i]) begin
+      int k;
+      k = relocation_order[i];
+      for (int a = 1; a <= (k == 2 || k == 5 ? 2 : 1); a++)
+        dhcp_request(11, 111, keys[k], {8'd10, 8'd111, 8'(k), 8'(a)}, 32'hcc00_0000 + 32'(4 * k + a));
+    end
+    settle(0);
+    checks++;
+    for (int w = 0; w < WAYS; w++)
+      if (model.slot_owner(w, key_index[w]) < 0) fail($sformatf("relocation setup: way %0d of the new key is free", w));
+    dhcp_request(11, 111, keys[0], {8'd10, 8'd111, 8'd0, 8'd1}, 32'hcc00_0001);
+    settle(0);
+    for (int k = 0; k <= 5; k++)
+      for (int a = 1; a <= (k == 2 || k == 5 ? 2 : 1); a++)
+        unused = send(abi_frames::ipv4_frame(11, 111, keys[k], {8'd10, 8'd111, 8'(k), 8'(a)}, 32'h0a63_0001),
+                      REASON_BOUND);
+    checkpoint("rate relocation chain");
+    set_event_mask(16'h01fe);
+
+    // Every bucket of every port emptied exactly, with unlimited frames between the limited ones
+    set_rate(CLASS_LIMIT_ARP, 3, 0);
+    set_rate(CLASS_LIMIT_ND, 2, 0);
+    set_rate(CLASS_LIMIT_DHCP, 1, 0);
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 23; p++) begin
+        mac = host_mac(p, 30);
+        unused = send(abi_frames::arp_frame(p, port_vlan(p), mac, mac, host_ip(p, 30), 32'h0a63_0001),
+                      round < 3 ? REASON_NO_BINDING : REASON_RATE_LIMIT);
+        unused = send(abi_frames::ipv4_frame(p, port_vlan(p), mac, host_ip(p, 30), 32'h0a63_0001), REASON_NO_BINDING);
+        if (round < 3) begin
+          unused = send(abi_frames::nd_frame(p, port_vlan(p), mac, host_ip6(p, 30), 135, host_ip6(p, 31)),
+                        round < 2 ? REASON_NO_BINDING : REASON_RATE_LIMIT);
+          unused = send(abi_frames::ipv4_frame(p, port_vlan(p), mac, host_ip(p, 30), 32'h0a63_0001),
+                        REASON_NO_BINDING);
+        end
+        if (round < 2) begin
+          unused = send(abi_frames::dhcp_frame(p, port_vlan(p), mac, 0, 8, 32'h0b0b_0000 + 32'(p), mac),
+                        round < 1 ? REASON_DHCP_CLIENT : REASON_RATE_LIMIT);
+          unused = send(abi_frames::ipv4_frame(p, port_vlan(p), mac, host_ip(p, 30), 32'h0a63_0001),
+                        REASON_NO_BINDING);
+        end
+      end
+    end
+    checkpoint("rate every bucket");
   endtask
 
   // Leases and aging
@@ -1646,6 +1967,8 @@ module gesso_abi_tb;
     longint install_high;
     longint unused_bound;
     int polls;
+    longint tick_seen;
+    logic [31:0] second;
 
     set_tick_div(4999);
     set_trust(24'(1) << SERVER_PORT);
@@ -1695,6 +2018,24 @@ module gesso_abi_tb;
     wait_walk();
     checkpoint("lease aging on");
 
+    // In the second that equals its expiry a binding no longer matches, in each of the three ways
+    set_ctrl(CTRL_SCRUB);
+    wait_tick(tick_seen);
+    reg_read(REG_SECONDS, value);
+    for (int a = 1; a <= WAYS; a++)
+      dhcp_request(10, 110, host_mac(10, 1), {8'd10, 8'd10, 8'd0, 8'(a)}, 32'hab00_0100 + 32'(a), 1, 2, 4);
+    polls = 0;
+    do begin
+      reg_read(REG_SECONDS, second);
+      polls++;
+    end while (second < value + 2 && polls < 1000);
+    checks++;
+    if (second != value + 2) fail($sformatf("SECONDS went from %0d to %0d while waiting for the expiry", value, second));
+    for (int a = 1; a <= WAYS; a++)
+      unused = send(abi_frames::ipv4_frame(10, 110, host_mac(10, 1), {8'd10, 8'd10, 8'd0, 8'(a)}, 32'h0a63_0001),
+                    REASON_NO_BINDING);
+    set_ctrl(CTRL_AGING | CTRL_SCRUB);
+
     // Lookup returns the stored expiry of the 8-day lease
     table_command(TABLE_LOOKUP, host_mac(7, 1), 107, 5'd7, 0, {96'h0, host_ip(7, 1)}, 0, 0, 0, status);
     checks++;
@@ -1708,7 +2049,7 @@ module gesso_abi_tb;
     checks++;
     if (status[30]) fail("lookup of an unbound address hits");
 
-    // One second per core cycle, past 2^18 seconds; the 8-day lease must still hold
+    // One second per core cycle; the 8-day lease must still hold
     set_tick_div(0);
     wait_core(4000);
     expect_seconds("TICK_DIV written in service");
@@ -1716,7 +2057,7 @@ module gesso_abi_tb;
     if (value > 1000) begin
       polls = 0;
       do begin
-        wait_core(20000);
+        wait_core(LONG_RUN_SECONDS + 50 - longint'(value));
         reg_read(REG_SECONDS, value);
         polls++;
       end while (value < LONG_RUN_SECONDS && polls < 20);
@@ -1806,8 +2147,15 @@ module gesso_abi_tb;
 
   // ECC errors
 
-  task automatic arm_injection(bit word, int bit_a, int bit_b = -1);
-    settle(0);
+  // Quick arming only waits for the last install, with no other learn and no scrub write pending
+  task automatic arm_injection(bit word, int bit_a, int bit_b = -1, bit quick = 0);
+    if (quick) begin
+      drain();
+      wait_core(200);
+      model.advance(core_cycles);
+    end else begin
+      settle(0);
+    end
     reg_write(REG_INJECT, {14'h0, bit_b >= 0, 7'(bit_b >= 0 ? bit_b : 0), 1'b1, 7'(bit_a), word, 1'b1});
     model.inject_armed = 1;
     model.inject_word = word;
@@ -1920,6 +2268,51 @@ module gesso_abi_tb;
     unused = send_ipv4(2, 1, REASON_BOUND);
     expect_corrected(1, 64'h7fff_ffff);
     checkpoint("ecc scrub after retire");
+
+    // Single errors in word 0 of the second way, one for each low syndrome value
+    set_ctrl(CTRL_AGING);
+    clear_counters();
+    for (int i = 0; i < 16; i++)
+      dhcp_request(12 + i / 2, port_vlan(12 + i / 2), host_mac(12 + i / 2, 20 + i % 2), {8'd10, 8'd77, 8'(i), 8'd1},
+                   32'hecc1_0000 + 32'(i));
+    for (int i = 0; i < 16; i++)
+      unused = send(abi_frames::dhcp_frame(12 + i / 2, port_vlan(12 + i / 2), host_mac(12 + i / 2, 20 + i % 2), 0,
+                                           DHCP_REQUEST, 32'hecc1_0100 + 32'(i), host_mac(12 + i / 2, 20 + i % 2), 0, 0,
+                                           1, {8'd10, 8'd77, 8'(i), 8'd2}), REASON_DHCP_CLIENT);
+    send_idle(12);
+    for (int i = 0; i < 16; i++) begin
+      arm_injection(0, 41 + i, -1, 1);
+      unused = send(abi_frames::dhcp_frame(SERVER_PORT, port_vlan(12 + i / 2), SERVER_MAC, 1, DHCP_ACK,
+                                           32'hecc1_0100 + 32'(i), host_mac(12 + i / 2, 20 + i % 2), 0,
+                                           {8'd10, 8'd77, 8'(i), 8'd2}, 0, 0, 1, 86400), REASON_DHCP_SERVER_OK);
+    end
+    settle(0);
+    for (int i = 0; i < 16; i++)
+      for (int a = 1; a <= 2; a++)
+        unused = send(abi_frames::ipv4_frame(12 + i / 2, port_vlan(12 + i / 2), host_mac(12 + i / 2, 20 + i % 2),
+                                             {8'd10, 8'd77, 8'(i), 8'(a)}, 32'h0a63_0001), REASON_BOUND);
+    settle(0);
+    expect_corrected(32, 64'h7fff_ffff);
+    checkpoint("ecc single in the second way");
+
+    // Double errors in word 0 and word 1 of the third way
+    for (int i = 0; i < 2; i++) begin
+      if (i == 0) arm_injection(0, 50, 90);
+      else arm_injection(1, 7, 60);
+      dhcp_request(12 + i / 2, port_vlan(12 + i / 2), host_mac(12 + i / 2, 20 + i % 2), {8'd10, 8'd77, 8'(i), 8'd3},
+                   32'hecc1_0200 + 32'(i));
+      settle(0);
+      unused = send(abi_frames::ipv4_frame(12 + i / 2, port_vlan(12 + i / 2), host_mac(12 + i / 2, 20 + i % 2),
+                                           {8'd10, 8'd77, 8'(i), 8'd3}, 32'h0a63_0001));
+    end
+    for (int i = 0; i < 2; i++)
+      for (int a = 1; a <= 3; a++)
+        unused = send(abi_frames::ipv4_frame(12 + i / 2, port_vlan(12 + i / 2), host_mac(12 + i / 2, 20 + i % 2),
+                                             {8'd10, 8'd77, 8'(i), 8'(a)}, 32'h0a63_0001),
+                      a < 3 ? REASON_BOUND : REASON_ADDRESS_MISMATCH);
+    expect_corrected(0, 64'h7fff_ffff);
+    checkpoint("ecc double in the third way");
+    set_ctrl(CTRL_AGING | CTRL_SCRUB);
   endtask
 
   // Event queue and registers
@@ -1933,6 +2326,9 @@ module gesso_abi_tb;
     longint drop_reads;
     logic [31:0] status;
     logic [11:0] unmapped[$];
+    int hash_ports[3] = '{15, 22, 0};
+    logic [11:0] hash_vlans[3] = '{12'hfff, 12'hfff, 12'h000};
+    logic [47:0] hash_macs[3] = '{48'hffff_ffff_ffff, 48'hffff_ffff_ffff, 48'h0};
 
     // Reset values, read-write fields, slave errors
     check_reset_values("after power-on", 1);
@@ -2083,6 +2479,24 @@ module gesso_abi_tb;
         reg_check(REG_TBL_ADDR0 + 12'(4 * i), host_ip6(9, 1) >> (32 * i), '1, "raw read address");
       reg_check(REG_TBL_LEASE, 3600, '1, "raw read expiry");
     end
+
+    // Keys of all ones and all zeros, one address per way, read back from the slots of their hash
+    for (int k = 0; k < 3; k++) begin
+      for (int a = 1; a <= WAYS; a++)
+        dhcp_request(hash_ports[k], hash_vlans[k], hash_macs[k], {8'd10, 8'(90 + k), 8'd0, 8'(a)},
+                     32'hfa00_0000 + 32'(8 * k + a), 1, 32'(7200 * a));
+    end
+    settle(0);
+    foreach (model.entries[i]) begin
+      for (int k = 0; k < 3; k++)
+        if (!model.entries[i].retired && model.key_equal(model.entries[i], hash_macs[k], hash_vlans[k], hash_ports[k]))
+          check_slot(i, "hash key");
+    end
+    for (int k = 0; k < 3; k++)
+      for (int a = 1; a <= WAYS; a++)
+        unused = send(abi_frames::ipv4_frame(hash_ports[k], hash_vlans[k], hash_macs[k], {8'd10, 8'(90 + k), 8'd0, 8'(a)},
+                                             32'h0a63_0001), REASON_BOUND);
+    checkpoint("events hash keys");
   endtask
 
   // Resets

@@ -58,3 +58,13 @@ SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
      - not routed
      - about 15,700
      - r03_place_w3.rst
+   * - r05
+     - bench, mutants, coverage
+     - 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - r05_bench_mutants.rst

@@ -74,6 +74,7 @@ module abi_inspect (
   logic [7:0]   issued_tag;
   logic         issued_bad_port;
   abi_key_t     issued_key;
+  logic [PORTS-1:0] issued_port_select;
   abi_class_e   issued_class;
   logic         issued_malformed;
   logic         issued_arp_mac_mismatch;
@@ -97,6 +98,9 @@ module abi_inspect (
     issued_tag <= header.tag;
     issued_bad_port <= header.bad_port;
     issued_key <= header.key;
+    for (int p = 0; p < PORTS; p++) begin
+      issued_port_select[p] <= header.key.port == 5'(p);
+    end
     issued_class <= header.frame_class;
     issued_malformed <= header.malformed;
     issued_arp_mac_mismatch <= header.arp_mac_mismatch;
@@ -175,7 +179,7 @@ module abi_inspect (
     .period        ({config_regs.dhcp_period, config_regs.nd_period, config_regs.arp_period}),
     .rate_written  (rate_written),
     .request_valid (rate_request),
-    .request_port  (issued_key.port),
+    .request_port_select (issued_port_select),
     .request_class (rate_class),
     .limited       (limited),
     .scan_en       (scan_en)

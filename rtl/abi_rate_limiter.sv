@@ -11,7 +11,7 @@ module abi_rate_limiter (
   input  logic [2:0][23:0]     period,
   input  logic [2:0]           rate_written,
   input  logic                 request_valid,
-  input  logic [4:0]           request_port,
+  input  logic [23:0]          request_port_select,
   input  logic [2:0]           request_class,
   output logic                 limited,
   input  logic                 scan_en
@@ -56,7 +56,7 @@ module abi_rate_limiter (
 
   // Bucket select
   logic       select_valid;
-  logic [4:0] select_port;
+  logic [PORTS-1:0] select_port_select;
   logic [2:0] select_class;
   logic       decide_valid;
   logic [2:0] decide_class;
@@ -93,7 +93,7 @@ module abi_rate_limiter (
     end
     select_class <= select_class_next;
     if (request_valid) begin
-      select_port <= request_port;
+      select_port_select <= request_port_select;
     end
   end
 
@@ -103,40 +103,38 @@ module abi_rate_limiter (
   // round takes at most 216 cycles, which is fewer refills than that.
   logic       sweep_cycle;
   logic       sweep_cycle_next;
-  logic [4:0] sweep_port;
   logic [2:0] sweep_class;
-  logic [4:0] sweep_port_next;
   logic [2:0] sweep_class_next;
+  logic [PORTS-1:0] sweep_port_select;
+  logic [PORTS-1:0] sweep_port_select_next;
 
   assign sweep_cycle = !select_valid && !decide_valid;
   assign sweep_cycle_next = !select_valid_next && !decide_valid_next;
 
   always_comb begin
-    sweep_port_next = sweep_port;
     sweep_class_next = sweep_class;
+    sweep_port_select_next = sweep_port_select;
     if (rst) begin
-      sweep_port_next = '0;
       sweep_class_next = 3'b001;
+      sweep_port_select_next = PORTS'(1);
     end else if (sweep_cycle) begin
-      if (sweep_port == 5'(PORTS - 1)) begin
-        sweep_port_next = '0;
+      sweep_port_select_next = {sweep_port_select[PORTS-2:0], sweep_port_select[PORTS-1]};
+      if (sweep_port_select[PORTS-1]) begin
         sweep_class_next = {sweep_class[1:0], sweep_class[2]};
-      end else begin
-        sweep_port_next = sweep_port + 5'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    sweep_port <= sweep_port_next;
     sweep_class <= sweep_class_next;
+    sweep_port_select <= sweep_port_select_next;
   end
 
   // Bucket read
   // The bucket read in the next cycle is decoded a cycle ahead into one flop per bucket, so the read is an
   // AND-OR of registers. The header's read sees the count after this cycle's refill, because no token is
   // taken in the read cycle and the decision in the next cycle must see that refill.
-  logic [4:0]         address_port_next;
+  logic [PORTS-1:0]   address_port_next;
   logic [2:0]         address_class_next;
   logic [BUCKETS-1:0] read_select;
   logic [2:0]         read_class;
@@ -149,13 +147,16 @@ module abi_rate_limiter (
   logic               held_written;
   logic [8:0]         take_full_at;
 
-  assign address_port_next = sweep_cycle_next ? sweep_port_next : (request_valid ? request_port : select_port);
+  // Ports travel one-hot from the issue register on, so the read select is a multiplexer and an AND rather
+  // than a 5-bit compare on a net that fans out to all 72 buckets (-49 ps after placement).
+  assign address_port_next = sweep_cycle_next ? sweep_port_select_next
+                           : (request_valid ? request_port_select : select_port_select);
   assign address_class_next = sweep_cycle_next ? sweep_class_next : select_class_next;
 
   always_ff @(posedge clk) begin
     read_class <= address_class_next;
     for (int i = 0; i < BUCKETS; i++) begin
-      read_select[i] <= address_class_next[i / PORTS] && (address_port_next == 5'(i % PORTS));
+      read_select[i] <= address_class_next[i / PORTS] && address_port_next[i % PORTS];
     end
   end
 

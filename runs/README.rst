@@ -68,3 +68,13 @@ SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
      -
      -
      - r05_bench_mutants.rst
+   * - r06
+     - detailed placement
+     - 3
+     - 87,893 placed
+     - -49.1 / -5,006
+     - -6.4 (shift clocks)
+     - not reached
+     - not routed
+     - about 13,000
+     - r06_place_w3.rst

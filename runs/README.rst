@@ -46,7 +46,7 @@ SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
      - -1.9 (shift clocks)
      - not reached
      - not routed
-     - about 15,300
+     - 15,294
      - r03_place_w3.rst
    * - r04
      - detailed placement
@@ -56,7 +56,7 @@ SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
      - -1.9 (shift clocks)
      - not reached
      - not routed
-     - about 15,700
+     - 15,669
      - r03_place_w3.rst
    * - r05
      - bench, mutants, coverage
@@ -76,5 +76,5 @@ SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
      - -6.4 (shift clocks)
      - not reached
      - not routed
-     - about 13,000
+     - 15,657
      - r06_place_w3.rst

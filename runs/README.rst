@@ -36,7 +36,7 @@ SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
      - -8.2
      - 0.8% of tiles (global placement)
      - not routed
-     - 15,762
+     - 18,849
      - r02_trial_place_w4.rst
    * - r03
      - detailed placement

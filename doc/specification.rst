@@ -175,6 +175,27 @@ retires are decided after forwarding, and never for a way whose data came from t
 cancelled when a newer write to the same slot is decided, so a scrub never restores a retired binding or erases a new
 one.
 
+The forward buffer holds one entry, which is also the write request. Every write is decided in a phase 2 cycle and
+issued in the next cycle, and the entry stays valid until the end of the following phase 2 cycle. A read response can
+miss a write for at most four cycles after its decision, and one entry covers that because no write is decided in the
+phase 2 cycle of a learn read. The per-way selects are registered a cycle ahead of the compare stage, and the checks,
+the learn engine and the decisions all use the same forwarded view. An uncorrectable way found by a check waits in a
+one-entry retire register, and any newer write decided to that slot cancels it.
+
+The learn engine runs one operation at a time and completes about one learn every four clk_pkt cycles. Learn requests
+from headers that find its four-entry queue full are dropped and reported; ND installs wait in their table instead.
+
+Per header, the inspect unit registers only the fields that it needs at the issue (key, tag, class flags and one
+shared field holding xid, chaddr, ciaddr and yiaddr for DHCP or the target for ND). One cycle later the class rules give
+a fixed reason or a mode (address check, probe, DAD, DHCP client or server) and select the bucket; the bucket is read
+the next cycle, and an empty bucket turns the verdict into RATE_LIMIT in the cycle after, else the token is taken, so
+a bucket's read-modify-write fits one clk_pkt cycle. The transaction table compares 16 entries per cycle on xid,
+chaddr and VLAN, so every header has its full match vector within its own clk_pkt cycle and back-to-back ACKs need no
+queue. At issue + 6 the check result and the DHCP options arrive, the final reason is registered, and the verdict
+leaves at issue + 7. Records, frees and learn requests follow in the next two cycles. Each bucket stores the refill
+count at which it will be full again, so a refill touches no bucket, and a sweep in the free cycles keeps the 9-bit
+counts from aliasing.
+
 Binding words, ECC and hash
 ---------------------------
 

@@ -359,7 +359,7 @@ order:
 Learn versus check: a write to the table is seen by every header whose check compare comes in the core cycle after
 the write was decided, or later. An ACK's install is decided a few clk_pkt cycles after the ACK itself, because the
 transaction search, the learn queue and the learn read come first: with an empty learn queue and no relocation, a
-header whose last beat is accepted 6 clk_pkt cycles or more after the ACK's last beat is checked against the new
+header whose last beat is accepted 8 clk_pkt cycles or more after the ACK's last beat is checked against the new
 binding. For a header of the same host accepted earlier, the order is free. A retire behaves alike.
 
 When AGING is on, idle table slots walk every index: expired bindings are cleared with an EXPIRE event. When SCRUB is

@@ -400,6 +400,19 @@ module abi_inspect (
   end
 
   logic event_lost;
+  logic own_event_registered_valid;
+  abi_event_t own_event_registered;
+
+  // Own events take one register before the merger: their key and address come through the learn request's
+  // multiplexer after the flush and commit gating, which left no time for the merger's select (-148 ps).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_event_registered_valid <= 1'b0;
+    end else begin
+      own_event_registered_valid <= own_event_valid;
+    end
+    own_event_registered <= own_event;
+  end
 
   abi_event_merge event_merge (
     .clk               (clk),
@@ -407,8 +420,8 @@ module abi_inspect (
     .event_mask        (config_regs.event_mask),
     .learn_event_valid (learn_event_valid),
     .learn_event       (learn_event),
-    .own_event_valid   (own_event_valid),
-    .own_event         (own_event),
+    .own_event_valid   (own_event_registered_valid),
+    .own_event         (own_event_registered),
     .event_valid       (event_valid),
     .event_record      (event_record),
     .event_ready       (event_ready),

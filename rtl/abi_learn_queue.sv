@@ -14,15 +14,29 @@ module abi_learn_queue (
   localparam int POINTER_BITS = 2;
 
   abi_pkg::abi_learn_t entries [DEPTH];
+  abi_pkg::abi_learn_t incoming;
+  logic                    incoming_valid;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
   logic                    accept;
 
-  assign ready = count != (POINTER_BITS + 1)'(DEPTH);
+  // A request lands in an input register first and enters the queue a cycle later. The requests are
+  // decided behind the flush and commit gating of the inspect unit, which left no time for the write
+  // enables of every entry (-98 ps after placement). The input register counts against the depth.
+  assign ready = (count + (POINTER_BITS + 1)'(incoming_valid)) != (POINTER_BITS + 1)'(DEPTH);
   assign head_valid = count != '0;
   assign head = entries[read_pointer];
-  assign accept = push && ready;
+  assign accept = incoming_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      incoming_valid <= 1'b0;
+    end else begin
+      incoming_valid <= push && ready;
+    end
+    incoming <= push_request;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,7 +56,7 @@ module abi_learn_queue (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      entries[write_pointer] <= push_request;
+      entries[write_pointer] <= incoming;
     end
   end
 

@@ -27,13 +27,15 @@ module abi_table_inject (
   end
 
   // Bit select
-  // Bit A and bit B naming the same bit flip it once.
+  // Bit A and bit B naming the same bit flip it once. The decoded mask is registered, because the
+  // decoder in front of the column stage missed the clock by 70 ps after placement; the INJECT
+  // register changes several cycles before any write can use it, behind the APB bridge.
   logic [127:0] selected;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 128; i++) begin
-      selected[i] = (config_regs.inject_a_on && config_regs.inject_bit_a == 7'(i))
-                 || (config_regs.inject_b_on && config_regs.inject_bit_b == 7'(i));
+      selected[i] <= (config_regs.inject_a_on && config_regs.inject_bit_a == 7'(i))
+                  || (config_regs.inject_b_on && config_regs.inject_bit_b == 7'(i));
     end
   end
 

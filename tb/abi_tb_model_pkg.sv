@@ -11,7 +11,7 @@ package abi_tb_model_pkg;
   localparam int CAPACITY = 1000;
   localparam int EVENT_SLOTS = 64;
   // clk_pkt cycles from an ACK's last beat after which a header's check sees the binding it installs
-  localparam int LEARN_VISIBLE_CYCLES = 6;
+  localparam int LEARN_VISIBLE_CYCLES = 8;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam longint DEFAULT_TICK = 64'd1171875000;
 

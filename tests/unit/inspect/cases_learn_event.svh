@@ -60,10 +60,10 @@ task automatic run_learn_event_cases();
   expect_quiet();
   config_regs.event_mask = 16'h01FE;
 
-  // Our own event and a pipeline event in the same cycle
+  // Our own event and a pipeline event in the same cycle (own events reach the merger a cycle after their decision)
   issued = send(server(12'd0, 32'hD2, HOST_A, 32'h0A00_00D2), 1'b0, 1'b0, ack(32'd1), REASON_DHCP_SERVER_OK);
-  scheduled_learn_event[issued + VERDICT_LATENCY] = pipeline_event(EVENT_RENEW, 32'd3);
-  scheduled_learn_event[issued + VERDICT_LATENCY + 1] = pipeline_event(EVENT_RETIRE, 32'd4);
+  scheduled_learn_event[issued + VERDICT_LATENCY + 1] = pipeline_event(EVENT_RENEW, 32'd3);
+  scheduled_learn_event[issued + VERDICT_LATENCY + 2] = pipeline_event(EVENT_RETIRE, 32'd4);
   drain();
   expect_pipeline_event(EVENT_RENEW, 32'd3);
   expect_event(EVENT_ACK_NO_TRANSACTION, 1'b0, 1'b0, HOST_A, 12'd0, SERVER_PORT, 32'd1, 128'h0A00_00D2);

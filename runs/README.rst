@@ -78,3 +78,13 @@ SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
      - not routed
      - 15,657
      - r06_place_w3.rst
+   * - r07
+     - detailed placement
+     - 3
+     - 88,039 placed
+     - -147.8 / -51,204
+     - not read
+     - not reached
+     - not routed
+     -
+     - r07_place_w3.rst

@@ -73,8 +73,9 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # Continuous integration
-# CI stops after global placement, without the timing- and routability-driven passes, because
-# its checks judge constraints, macros, supplies, pins and chains rather than placement quality.
+# CI places without the timing- and routability-driven passes of global placement, because its
+# checks judge constraints, macros, supplies, pins and chains rather than placement quality. It
+# legalizes, since the supply check needs every cell on a row.
 CI_FLOW_DIR = build/ci_flow
 CI_RESULTS = $(abspath $(CI_FLOW_DIR))/results/asap7/gesso_abi/base
 CI_OBJECTS = $(abspath $(CI_FLOW_DIR))/objects/asap7/gesso_abi/base
@@ -97,26 +98,28 @@ bench:
 	tb/run.sh
 
 ci-global-place:
+	$(CI_ORFS) vars > /dev/null
 	$(CI_ORFS) do-yosys-canonicalize do-yosys
 	cp $(FLOW_SDC) $(CI_RESULTS)/1_2_yosys.sdc
-	$(CI_ORFS) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(CI_ORFS) do-1_synth do-floorplan do-place
 
 ci-checks: ci-global-place
 	RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) NUM_CORES=$(NUM_CORES) \
-	  python3 scripts/check_flow.py 3_3_place_gp.odb
+	  python3 scripts/check_flow.py 3_place.odb
 	! RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) NUM_CORES=$(NUM_CORES) \
-	  python3 scripts/check_flow.py 3_3_place_gp.odb --sdc tests/cases/constraints_bad.sdc \
+	  python3 scripts/check_flow.py 3_place.odb --sdc tests/cases/constraints_bad.sdc \
 	  > $(CI_FLOW_DIR)/check_flow_case.log
 	grep -q "unconstrained endpoints" $(CI_FLOW_DIR)/check_flow_case.log
 	grep -q "not found" $(CI_FLOW_DIR)/check_flow_case.log
-	RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) WAYS=$(WAYS) PLACED_ODB=3_3_place_gp.odb \
+	RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) WAYS=$(WAYS) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
-	! RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) WAYS=$(WAYS) PLACED_ODB=3_3_place_gp.odb \
+	! RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) WAYS=$(WAYS) \
 	  FLOORPLAN_DAMAGE=tests/cases/floorplan_damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CI_FLOW_DIR)/check_floorplan_case.log
 	for key in orientation pins scan layers; do \
 	  grep -q "^FAIL $$key:" $(CI_FLOW_DIR)/check_floorplan_case.log || { echo "no $$key failure"; exit 1; }; \
 	done
-	signoff run signoff/gesso_abi.toml --early $(CI_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/gesso_abi.toml --early $(CI_RESULTS)/3_place.odb
 
 include checks/checks.mk
+

@@ -121,8 +121,8 @@ Status
 ------
 
 Every bench run named above passes on the RTL of the commit that last changed this file, and so do the model tests.
-R8 and R10 are answered by the first placements: the half-cycle macro input paths had +92 ps (run r02, WAYS = 4) and
-+104 ps (WAYS = 3) at the slow corner on ideal clocks, and the cell counts are in run r01. R5 and R11 wait for the
+R8 and R10 are answered by the placements: the half-cycle macro input paths had +92 ps (run r02, WAYS = 4) and
++143 ps (run r08, WAYS = 3) at the slow corner on ideal clocks, and the cell counts are in runs r01 and r08. R5 and R11 wait for the
 first full sign-off run, which has not been made yet.
 
 Two covering tests are weaker than their findings. For N2, the capacity run sends a RELEASE and a renewal while

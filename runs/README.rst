@@ -88,3 +88,13 @@ SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
      - not routed
      -
      - r07_place_w3.rst
+   * - r08
+     - detailed placement
+     - 3
+     - 88,455 placed
+     - -15.4 / -46.6
+     - -8.1 (scan_in), -6.7 (shift clocks)
+     - not reached
+     - not routed
+     - 15,833
+     - r08_place_w3.rst

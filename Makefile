@@ -123,3 +123,16 @@ ci-checks: ci-global-place
 
 include checks/checks.mk
 
+# Clock tree, routing and final layout
+# ORFS drops SDC_FILE before the hook after the clock tree, which reads the
+# constraints again, so the path goes in under a name of its own.
+.PHONY: cts route final
+
+cts: place
+	$(STAGE) cts --output $(RESULTS)/4_cts.odb -- $(ORFS) FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) do-cts
+
+route: cts
+	$(STAGE) route --output $(RESULTS)/5_route.odb -- $(ORFS) do-route
+
+final: route
+	$(STAGE) final --output $(RESULTS)/6_final.gds -- $(ORFS) do-final do-gds

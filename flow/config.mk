@@ -55,6 +55,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
+# Clock tree
+# Every clock gets its own tree of LVT buffers from its port, with the
+# double-spaced non-default rule on the upper half of its levels. Clusters of
+# up to 30 sinks and trunk buffers 100 um apart give a shallower tree than the
+# defaults.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr half \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+
+# Final layout
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

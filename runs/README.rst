@@ -98,3 +98,13 @@ SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
      - not routed
      - 15,833
      - r08_place_w3.rst
+   * - r09
+     - global route (repair unfinished)
+     - 3
+     - r03 placement
+     - -127.8 / -8,527 after the tree
+     - -39.6
+     - 0
+     - not routed
+     - hold cells 1,000 (5.88%)
+     - r09_clock_tree_w3.rst

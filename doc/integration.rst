@@ -13,8 +13,9 @@ without synchronizers, and the core's reset comes from a clk_pkt register. The t
 each other as the block's own trees are balanced (80 ps), and must not add a divider or gate between them.
 clk_apb is asynchronous to both and may have any phase.
 
-The block's insertion delays are given per clock in the hand-off views, at each corner, so that the top can balance its
-neighbours' trees to them. The requirement is 350 ps or less for every clock.
+The block's insertion delays will be given per clock in the hand-off views, at each corner, so that the top can balance
+its neighbours' trees to them. The requirement is 350 ps or less for every clock; the first trees reached about 400 ps
+at SS (run r09), which is still open.
 
 Resets
 ------
@@ -61,5 +62,7 @@ the reset ports control the flops directly during test.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty timing models for each corner (each written in a session of
-its own, with no driving cell on the clock port), the final netlist, SPEF for each corner, and the SDC of both modes.
+The hand-off views are the GDS, the LEF abstract, Liberty timing models for each corner (each written in a session of
+its own, with no driving cell on the clock port), the final netlist, SPEF for each corner, the SDC of both modes and
+the insertion delay of each clock. The block has not been routed yet, so no view has been written and the make target
+that will write them does not exist yet.

@@ -369,6 +369,11 @@ trunks. Macro clock pins hang on the register tree, not on a separate macro tree
 the clk_core tree within 80 ps, because scan shift and the phase toggle are timed on the same edge. Insertion must stay
 at or under 350 ps per clock, and skew at or under 80 ps within each domain and between clk_core and clk_pkt sinks.
 
+The flow copies each clock gate for every group of at most 30 of its registers, chosen by location, so that no gated
+branch needs a deep tree of its own, and hangs each SRAM clock pin through a BUFx12 on the register leaf nearest to it
+after the tree is built. The first trees reached 311 to 403 ps of insertion and 92 ps of clk_core skew at SS (run r09),
+so both targets are still open.
+
 Hold is met by design where it is cheap: the macro inputs by the negative-edge registers, and the capture registers by
 the phase rule. The remaining hold buffers (the clk_pkt input paths at the fast corner, scan and the other short
 paths) must stay under 10% of the standard-cell area, and the final run lists them by cause.

@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table. Slack is at the slow corner (SS, 0.63 V, 100 C) with
 5% derate and 3% setup uncertainty, on ideal clocks until the clock tree is built. Figures rest on the typical-only
-SRAM Liberty (derated 10%) and are estimates where a macro path is involved.
+SRAM Liberty (derated 10%) and are estimates where a macro path is involved. The layout pictures are drawn from each
+run's placed database by scripts/dump_layout.tcl and scripts/layout_picture.py.
 
 .. list-table::
    :header-rows: 1

@@ -109,3 +109,13 @@ run's placed database by scripts/dump_layout.tcl and scripts/layout_picture.py.
      - not routed
      - hold cells 1,000 (5.88%)
      - r09_clock_tree_w3.rst
+   * - r10
+     - clock tree
+     - 3
+     - r08 placement
+     - -58.9 / -4,175 after the tree
+     - -83.3
+     - not reached
+     - not routed
+     - hold cells 1,030 (5.87%)
+     - r10_clock_tree_w3.rst

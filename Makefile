@@ -92,7 +92,7 @@ test-model:
 	python3 -m pytest -q tests/model
 
 test-signoff:
-	signoff run signoff/gesso_abi.toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/gesso_abi.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 bench:
 	tb/run.sh
@@ -132,7 +132,34 @@ cts: place
 	$(STAGE) cts --output $(RESULTS)/4_cts.odb -- $(ORFS) FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) do-cts
 
 route: cts
-	$(STAGE) route --output $(RESULTS)/5_route.odb -- $(ORFS) do-route
+	$(STAGE) route --output $(RESULTS)/5_route.odb -- $(ORFS) FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) do-route
 
 final: route
 	$(STAGE) final --output $(RESULTS)/6_final.gds -- $(ORFS) do-final do-gds
+
+# Sign-off
+# The sign-off command judges the final layout in both modes at every corner,
+# and our own checks measure what it does not. Both run to the end, and the
+# target fails if either fails.
+.PHONY: signoff handoff
+
+signoff: final
+	status=0; \
+	signoff run signoff/gesso_abi.toml -D flow=$(FLOW_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-cases FLOW_DIR=$(FLOW_DIR) || status=1; \
+	exit $$status
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, because with
+# several corners loaded the fast model takes the slow clock-to-output delays.
+HANDOFF_DIR = build/handoff
+
+handoff: final
+	mkdir -p $(HANDOFF_DIR)
+	for corner in SS TT FF LEF; do \
+	  VIEWS_RESULTS=$(RESULTS) VIEWS_DIR=$(abspath $(HANDOFF_DIR)) VIEWS_CORNER=$$corner \
+	  VIEWS_SDC=constraints/gesso_abi.func.sdc $(OPENROAD) scripts/write_views.tcl \
+	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -5 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF_DIR)/
+	cp constraints/gesso_abi.func.sdc constraints/gesso_abi.shift.sdc $(HANDOFF_DIR)/

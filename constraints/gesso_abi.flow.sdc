@@ -118,6 +118,10 @@ set_max_delay -ignore_clock_latency 2560 -from [get_ports rst_pkt_n] -to $functi
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_apb_n] -to $functional
 set_false_path -hold -from [get_ports {rst_core_n rst_pkt_n rst_apb_n}] -to $functional
 
+# hdr_ready falls through the asynchronous clear of the packet-side reset
+# synchronizers, a path that starts at no clock edge, as in the functional mode.
+set_false_path -from [get_ports {rst_core_n rst_pkt_n}] -to [get_ports hdr_ready]
+
 # Crossings between clk_apb and the core family
 # clk_apb is asynchronous to clk_core and clk_pkt in function. Each crossing is
 # bounded by one clk_core period and has no hold check there.

@@ -73,8 +73,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Stitch
-  # A lockup latch on the launching clock sits wherever the chain changes clock,
-  # so the next flop captures half a cycle after the launch.
+  # A lockup latch on the launching clock sits wherever the chain changes clock.
+  # It opens on the edge opposite to the capturing flop's, so that flop takes
+  # the data half a cycle after the latch passes it.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
@@ -86,7 +87,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lassign $flop inst x y clock edge
     if {$previous ne "" && [lindex $previous 3] ne $clock} {
       lassign $previous previous_inst previous_x previous_y previous_clock previous_edge
-      set latch [odb::dbInst_create $block [$db findMaster [dict get $latch_masters $previous_edge]] \
+      set latch [odb::dbInst_create $block [$db findMaster [dict get $latch_masters $edge]] \
         "scan_lockup_${chain}_$latch_count"]
       $latch setLocation [expr {($x + $previous_x) / 2}] [expr {($y + $previous_y) / 2}]
       $latch setPlacementStatus PLACED

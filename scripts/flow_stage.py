@@ -24,10 +24,21 @@ ORFS_STAGES = {
 
 # The synthesized netlist does not depend on the constraints (the ABC clock
 # period is set on its own), so they count from the floorplan, which takes them in.
-MOVED = {"SDC_FILE": ["floorplan"]}
+# Variables that the ORFS list leaves out would otherwise count in every stage, so
+# that a new clock-tree setting would start the flow again from synthesis. Ours
+# and the corner lists get the first stage that reads them.
+MOVED = {
+    "SDC_FILE": ["floorplan"],
+    "FLOW_CONSTRAINTS": ["cts"],
+    "CORNERS": ["floorplan"],
+    "SLOW_LIB_FILES": ["floorplan"],
+    "FAST_LIB_FILES": ["floorplan"],
+    "WAYS": ["synth"],
+    "RTL_PACKAGES": ["synth"],
+}
 
 # Variables that name the run rather than its content
-IGNORED = {"WORK_HOME", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR", "FLOW_HOME",
+IGNORED = {"WORK_HOME", "LOG_DIR", "FLOW_SCRIPTS", "PROJECT_DIR", "TABLE_MACRO", "QUEUE_MACRO", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR", "FLOW_HOME",
            "DESIGN_CONFIG", "DESIGN_DIR", "SCRIPTS_DIR", "UTILS_DIR", "PLATFORM_DIR",
            "NUM_CORES", "OPENROAD_CMD", "YOSYS_FLAGS", "TIME_CMD", "GALLERY_REPORT"}
 

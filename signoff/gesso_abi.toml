@@ -3,10 +3,14 @@ include = "signoff/gesso_abi.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder; make signoff builds it in build/flow.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/gesso_abi/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gesso_abi/base/6_final.odb"
-gds = "build/flow/results/asap7/gesso_abi/base/6_final.gds"
+synth = "$flow/results/asap7/gesso_abi/base/1_2_yosys.v"
+odb = "$flow/results/asap7/gesso_abi/base/6_final.odb"
+gds = "$flow/results/asap7/gesso_abi/base/6_final.gds"
 
 [[mode]]
 name = "func"

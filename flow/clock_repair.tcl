@@ -69,7 +69,7 @@ foreach entry $::macro_clock_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [odb::dbNet_create $block "clock_leaf_$name"]
+  set net [odb::dbNet_create $block "clock_leaf_${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net

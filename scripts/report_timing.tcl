@@ -1,14 +1,27 @@
-# Worst slack by clock and by path class after placement
+# Worst slack by clock and by path class at a stage of the flow (placement by default)
 
 source $::env(OBJECTS_DIR)/vars.tcl
 set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc [expr {[info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : "$::env(RESULTS_DIR)/3_place.sdc"}]
+set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# After the clock tree the port budgets follow its mean arrival.
+if {![string match 3_* $stage]} {
+  set ::clock_tree_built 1
+}
+read_sdc [expr {[info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : "$::env(RESULTS_DIR)/$stage.sdc"}]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)]} {
+  read_spef $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+if {![string match 3_* $stage]} {
+  set_propagated_clock [all_clocks]
+}
 
 set ::macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {

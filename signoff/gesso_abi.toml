@@ -100,8 +100,3 @@ scheme = "other"
 from = ["apb_slave.prdata", "event_queue.reader.head_record"]
 to = ["scan_out"]
 reason = "scan chain ends in clk_apb registers; scan_out is read only in shift, where every clock is one tester clock"
-
-# Registers that synthesis changed
-[[retimed]]
-registers = ["front.walker.capture_next"]
-reason = "the option walker's link register for the last byte of the beat has a constant next value in four bits, which Yosys replaces by constants, so only a run from reset compares what it feeds"

@@ -88,13 +88,6 @@ set_input_delay {*}$outside -min 0 [get_ports rst_apb_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_apb_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_pkt_n rst_apb_n}]
 
-# hdr_ready falls through the asynchronous clear of the clk_pkt reset
-# synchronizer as soon as rst_pkt_n asserts, ahead of its own register. That
-# path starts at no clock edge, so it is not timed. The registered path, timed
-# as usual, holds hdr_ready low after the synchronizer, and the testbench fails
-# hdr_ready high at any clk_pkt edge while rst_pkt_n is asserted.
-set_false_path -from [get_ports rst_pkt_n] -to [get_ports hdr_ready]
-
 # Crossings between clk_apb and the core family
 # clk_apb is asynchronous to clk_core and clk_pkt, and every crossing goes through
 # a synchronizer or a register held stable by a synchronized handshake. We bound

@@ -1,4 +1,4 @@
-# Global routing: clock trunk layers and hold margin
+# Global routing: layer reserves and clock trunk layers
 
 # Upper layers
 # The table's read and write data leave the bank channels westward over the
@@ -14,6 +14,9 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # need no via stacks from M5.
 set_routing_layers -clock M5-M7
 
-# The repair after global routing keeps the hold margin of the repair after
-# the tree.
-set ::env(HOLD_SLACK_MARGIN) 10
+# Repair after global routing
+# The stock repair after global routing stalled in runs r11 and r12 on a few
+# scan inputs whose hold it could not mend, adding one buffer a pass without
+# gain towards its default of 10,000 passes. Our own repair runs after the
+# route instead, with a bound on the passes.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1

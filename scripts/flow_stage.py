@@ -40,7 +40,7 @@ MOVED = {
 # Variables that name the run rather than its content
 IGNORED = {"WORK_HOME", "LOG_DIR", "FLOW_SCRIPTS", "PROJECT_DIR", "TABLE_MACRO", "QUEUE_MACRO", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR", "FLOW_HOME",
            "DESIGN_CONFIG", "DESIGN_DIR", "SCRIPTS_DIR", "UTILS_DIR", "PLATFORM_DIR",
-           "NUM_CORES", "OPENROAD_CMD", "YOSYS_FLAGS", "TIME_CMD", "GALLERY_REPORT"}
+           "NUM_CORES", "OPENROAD_ARGS", "OPENROAD_CMD", "YOSYS_FLAGS", "TIME_CMD", "GALLERY_REPORT"}
 
 
 def read_variables(vars_file):

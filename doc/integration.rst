@@ -62,7 +62,31 @@ the reset ports control the flops directly during test.
 Hand-off views
 --------------
 
-The hand-off views are the GDS, the LEF abstract, Liberty timing models for each corner (each written in a session of
-its own, with no driving cell on the clock port), the final netlist, SPEF for each corner, the SDC of both modes and
-the insertion delay of each clock. The block has not been routed yet, so no view has been written and the make target
-that will write them does not exist yet.
+``make handoff`` writes the hand-off views of the final layout into build/handoff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - 6_final.gds
+   * - Abstract
+     - gesso_abi.lef
+   * - Timing models, one per corner
+     - gesso_abi_SS.lib, gesso_abi_TT.lib, gesso_abi_FF.lib
+   * - Netlist
+     - 6_final.v
+   * - Parasitics
+     - 6_final.spef
+   * - Constraints
+     - gesso_abi.func.sdc, gesso_abi.shift.sdc
+   * - Insertion delay of each clock, per corner
+     - gesso_abi.insertion_SS.txt, gesso_abi.insertion_TT.txt, gesso_abi.insertion_FF.txt
+
+Each timing model is written in an OpenROAD session of its own with only that corner's Liberty loaded, because with
+several corners loaded the fast model takes the slow clock-to-output delays. The models are written from the
+functional SDC without its set_driving_cell line, so that the clock ports' driver is not counted into every arc. The
+kit's extraction rules have a single corner, so one SPEF serves all three. The SDCs read port budgets from the mean
+clock arrival through the sign-off command's helper file (/opt/signoff/sdc.tcl), which the top must provide as well.
+The block is not signed off, so these views describe the latest routed layout, not a released one.

@@ -17,6 +17,6 @@ set_routing_layers -clock M5-M7
 # Repair after global routing
 # The stock repair after global routing stalled in runs r11 and r12 on a few
 # scan inputs whose hold it could not mend, adding one buffer a pass without
-# gain towards its default of 10,000 passes. Our own repair runs after the
-# route instead, with a bound on the passes.
+# gain. Our own repair runs after the route instead, with a bound on the hold
+# buffers.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1

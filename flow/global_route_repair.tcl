@@ -7,12 +7,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Setup, then hold
-# Hold keeps the 10 ps margin of the repair after the tree. About 2,000 passes
-# brought the hold misses of runs r11 and r12 down to the few that no buffer
-# mends, so 2,500 passes end the repair soon after it stops gaining.
+# Setup
 estimate_parasitics -global_routing
-repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -max_passes 2500 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Hold
+# Hold keeps the 10 ps margin of the repair after the tree. In runs r11 and r12
+# the repair stalled after about 4,000 buffers on a few scan inputs, adding one
+# buffer a pass without gain. We bound it at 2% of the instances (about 2,400
+# cells), which keeps every hold cell of the block under 8% of the standard-cell
+# area; what is left is mended after detailed routing.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

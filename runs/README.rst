@@ -119,3 +119,13 @@ run's placed database by scripts/dump_layout.tcl and scripts/layout_picture.py.
      - not routed
      - hold cells 1,030 (5.87%)
      - r10_clock_tree_w3.rst
+   * - r11
+     - global route (repair stopped)
+     - 3
+     - r10 tree
+     - -69.5 after global route (a scan input)
+     - -29.7 at FF, repair stalled
+     - 86, then 0
+     - not routed
+     - hold cells of r10
+     - r11_route_w3.rst

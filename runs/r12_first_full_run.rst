@@ -1,0 +1,64 @@
+r12: first full run
+===================
+
+``make final`` built the level from an empty build folder: synthesis, floorplan, placement and clock tree at 6 threads
+(commit d99be56 and the clock-repair fix of 7e2d9a4, RTL of 79ce41f), then routing and the final layout at 12
+threads with the hooks of commit db27e36, after three attempts at the repair that follows global routing (below). The RTL is
+that of run r08, and this run's RTL is the frozen one.
+
+Placement and clock tree
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Synthesis
+     - 86,164 cells (sign-off figure synth_cells)
+   * - Floorplan
+     - core 198.3 x 319.7 um; cells 15,255 um2, taps 264 um2, macros 17,416 um2; 51.96% utilization
+   * - Placement, SS, ideal clocks
+     - clk_core WNS -21.8 ps, TNS -60.6 ps (12 endpoints); 88,623 cells, 4.6% SLVT; 16 chains, 7 lockup latches
+   * - Clock tree, SS, placement parasitics
+     - clk_core 328.0 to 402.4 ps (skew 74.4), clk_pkt 359.5 to 408.5 ps (49.0), clk_apb 376.6 to 391.7 ps (15.1)
+   * - Clock tree, FF
+     - clk_core 186.1 to 246.7 ps (60.6), clk_pkt 202.0 to 244.3 ps (42.3), clk_apb 208.0 to 220.6 ps (12.6)
+   * - Hold repair after the tree
+     - 14,364 cells, 1,047.1 um2, 5.96% of 17,560.5 um2 of standard cells; RSZ-0064 left some within the margin
+   * - Slack after the tree (flow SDC)
+     - setup -114.6 ps, TNS -393 ps; hold -52.2 ps
+
+The placement's worst clk_pkt path (-117.9 ps) and the setup worst after the tree are scan paths into a scan input
+(SI) that the flow SDC times with the functional clocks, because scan_en is free there. The clock-tree stage took
+17 minutes, 12.5 of them in our repair hook.
+
+Repair after global routing
+---------------------------
+
+Global routing had no overflow on M2 to M7 (usage 21.8%), with the 10% reserve on M5 to M7 that run r11 called for.
+The router took the double-spacing rule off the clk_core register root net (GRT-0273) on its way there. The repair
+after it took three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What happened
+   * - Stock repair
+     - Hold repair went from 3,635 endpoints (WNS -54.8 ps, TNS -15,113 ps at FF) to TNS -291 ps, then added one
+       buffer a pass with WNS flat at -22.7 ps (scan_in[5] into inspect.rate_limiter.write_select[23] SI). Stopped by
+       hand at pass 2,180.
+   * - Own repair, -max_passes 2500
+     - The bound did not hold: the hold repair passed 2,950 iterations at the same flat TNS. Stopped by hand.
+   * - Own repair, -max_buffer_percent 2
+     - The bound held after 2,338 buffers (TNS -2,064 ps), but repair_timing ends on it with an error (RSZ-0060),
+       which stopped the stage without a database.
+
+The repair now goes on after that error. A restart of the route stage at 12 threads also began synthesis again,
+because the stage keys counted the thread count in ORFS's OPENROAD_ARGS; that was fixed in f224740 and the keys of
+the finished stages were written again from their unchanged inputs.
+
+The stalled endpoint is a hold path from scan_in[5], whose minimum input delay of 0 counts from the mean clock
+arrival, to the first flop of chain 5, whose clock comes 63.6 ps after it at FF. Buffers placed on that port's net
+did not raise its slack, and the same held for the lockup latch output of run r11.

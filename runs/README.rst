@@ -6,6 +6,9 @@ Each run that decided something has a record beside this table. Slack is at the 
 SRAM Liberty (derated 10%) and are estimates where a macro path is involved. The layout pictures are drawn from each
 run's placed database by scripts/dump_layout.tcl and scripts/layout_picture.py.
 
+The RTL is frozen at commit 79ce41f, the RTL of runs r08 to r12. A later RTL change is recorded here with the report,
+review finding or failing test that called for it.
+
 .. list-table::
    :header-rows: 1
 

@@ -62,3 +62,11 @@ the finished stages were written again from their unchanged inputs.
 The stalled endpoint is a hold path from scan_in[5], whose minimum input delay of 0 counts from the mean clock
 arrival, to the first flop of chain 5, whose clock comes 63.6 ps after it at FF. Buffers placed on that port's net
 did not raise its slack, and the same held for the lockup latch output of run r11.
+
+After global routing
+--------------------
+
+With the repair going on after RSZ-0060, the stage finished in 24 minutes of repair. At global-route parasitics and
+the flow SDC, setup WNS is -106.7 ps and TNS -341.6 ps, all on scan inputs timed with the functional clocks, and hold
+WNS is -24.1 ps after 2,338 hold buffers. Detailed routing started at 12 threads and took 40 GB of memory; its first
+pass found 26,557 violations in about 35 minutes.

@@ -126,13 +126,18 @@ include checks/checks.mk
 # Clock tree, routing and final layout
 # ORFS drops SDC_FILE before the hook after the clock tree, which reads the
 # constraints again, so the path goes in under a name of its own.
-.PHONY: cts route final
+.PHONY: cts grt route final
 
 cts: place
 	$(STAGE) cts --output $(RESULTS)/4_cts.odb -- $(ORFS) FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) do-cts
 
-route: cts
-	$(STAGE) route --output $(RESULTS)/5_route.odb -- $(ORFS) FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) do-route
+# Global and detailed routing are stages of their own, because each takes
+# about an hour at this size.
+grt: cts
+	$(STAGE) grt --output $(RESULTS)/5_1_grt.odb -- $(ORFS) do-5_1_grt
+
+route: grt
+	$(STAGE) route --output $(RESULTS)/5_route.odb -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
 	$(STAGE) final --output $(RESULTS)/6_final.gds -- $(ORFS) do-final do-gds

@@ -10,7 +10,7 @@ import sys
 
 import yaml
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "final"]
 
 # Stage names of the ORFS variable list that each of our stages covers
 ORFS_STAGES = {
@@ -18,7 +18,8 @@ ORFS_STAGES = {
     "floorplan": {"floorplan"},
     "place": {"place"},
     "cts": {"cts"},
-    "route": {"grt", "route"},
+    "grt": {"grt"},
+    "route": {"route"},
     "final": {"final"},
 }
 

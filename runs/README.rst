@@ -133,12 +133,12 @@ review finding or failing test that called for it.
      - hold cells of r10
      - r11_route_w3.rst
    * - r12
-     - detailed route (running)
+     - detailed route (stopped out of memory)
      - 3
      - 88,623 placed
      - -21.8 / -60.6 at placement; -106.7 / -341.6 after global route (scan inputs)
      - -24.1 after global route
      - 0
-     - not finished
+     - 45,384 after the first pass
      - hold cells 1,047 after the tree (5.96%), 2,338 more after global route
      - r12_first_full_run.rst

@@ -68,5 +68,41 @@ After global routing
 
 With the repair going on after RSZ-0060, the stage finished in 24 minutes of repair. At global-route parasitics and
 the flow SDC, setup WNS is -106.7 ps and TNS -341.6 ps, all on scan inputs timed with the functional clocks, and hold
-WNS is -24.1 ps after 2,338 hold buffers. Detailed routing started at 12 threads and took 40 GB of memory; its first
-pass found 26,557 violations in about 35 minutes.
+WNS is -24.1 ps after 2,338 hold buffers.
+
+Detailed routing
+----------------
+
+Detailed routing ran at 12 threads. Its first pass took 31 minutes and left 45,384 violations, most of them on M2 and
+M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1784      0    542      0    244      0     40      0     36      0      5
+   Metal Spacing      314    982      0   4013      0   1010      0    732      0    272      0     66
+   Recheck             46   6727      0   4717      0   1279      0    275      0     74      0     25
+   Short                0   3599    177   1784     49    255     72    804      3    110      1     30
+   eolKeepOut           0  10377      0   1883      0   1197      0    306      0    110      0     15
+   Total wire length = 1129670 um.
+   Total number of vias = 1313122.
+
+Twelve minutes into the second pass the kernel stopped the router for want of memory (peak 49.0 GB on a 47 GB
+machine, elapsed 48 minutes). So this run has no routed database, GDS or sign-off figures, and the first whole
+sign-off run is still to be made. What we would do first:
+
+1. Route at 6 to 8 threads, whose worker memory fits the machine, from the saved global route (5_1_grt.odb), which
+   ``make route`` now reuses as a stage of its own.
+2. Find where the M2 end-of-line and short violations lie before spending another pass. M2 carries 724,239 vias up
+   to M3. The picture below shows why we suspect cell density: the placer packed the logic into the middle of the
+   west half and the bank channels, and left the north-west corner and the strip south of the array nearly empty.
+   A lower placement density, which spreads the logic into them, is the first remedy to judge at global route.
+3. Mend the hold misses left by the bounded repair (scan_in to the first flop of a chain, lockup outputs) by an ECO
+   on the routed database, with delay cells placed at the load pins.
+4. Then run ``make signoff`` and list every miss in signoff/pending.
+
+.. image:: r12_grt_w3.png
+   :width: 240
+
+The picture is drawn from the global-route database (5_1_grt.odb) by scripts/dump_layout.tcl and
+scripts/layout_picture.py: macros in orange, standard cells in blue.

@@ -121,9 +121,11 @@ Status
 ------
 
 Every bench run named above passes on the RTL of the commit that last changed this file, and so do the model tests.
-R8 and R10 are answered by the placements: the half-cycle macro input paths had +92 ps (run r02, WAYS = 4) and
-+143 ps (run r08, WAYS = 3) at the slow corner on ideal clocks, and the cell counts are in runs r01 and r08. R5 and R11 wait for the
-first full sign-off run, which has not been made yet.
+R8 and R10 are answered by the placements: the half-cycle macro input paths had +92 ps (run r02, WAYS = 4),
++143 ps (run r08) and +133.5 ps (run r12, WAYS = 3) of slack at the slow corner on ideal clocks, and the first full
+run (runs/r12_first_full_run.rst) synthesized 86,164 cells and placed 88,623 at 51.96% utilization. R5 and R11 wait
+for the first whole sign-off run: run r12 reached global routing, and its detailed routing stopped for want of
+memory, so no shift-mode hold at FF has been measured on a routed layout.
 
 Two covering tests are weaker than their findings. For N2, the capacity run sends a RELEASE and a renewal while
 relocations run, but nothing shows that a walk was in progress at that moment, and a unit-level mutant that removes a

@@ -106,3 +106,38 @@ sign-off run is still to be made. What we would do first:
 
 The picture is drawn from the global-route database (5_1_grt.odb) by scripts/dump_layout.tcl and
 scripts/layout_picture.py: macros in orange, standard cells in blue.
+
+Sign-off checks run so far
+--------------------------
+
+While this run was being built, the netlist checks of the sign-off command were run with ``--only`` on the
+clock-tree database of run r10 (the same RTL and synthesis), after its 16 macro clock leaf nets had been renamed
+apart from their buffers as clock_repair.tcl now names them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - structure
+     - pass, with the lockup latches, verdict_data[12] and the destination-MAC bits of hdr_data listed
+     - 31 s
+   * - crossings
+     - pass, 100 crossings under 7 entries; the scan_out entry is taken on its reason
+     - 86 s
+   * - size
+     - pass, 86,164 synthesized cells
+     - 26 s
+   * - equiv
+     - pass, functional mode
+     - 111 s
+   * - gatesim
+     - pass, 24 of 24 runs
+     - 665 s
+   * - rtl
+     - fail, 97 walker registers (signoff/pending)
+     - 742 s
+
+The scan flush script passed on the same netlist: every one of the 16 chains returned the pattern and its complement
+across its lockup latches.

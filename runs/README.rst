@@ -142,3 +142,13 @@ review finding or failing test that called for it.
      - 45,384 after the first pass
      - hold cells 1,047 after the tree (5.96%), 2,338 more after global route
      - r12_first_full_run.rst
+   * - r13
+     - detailed placement (experiment)
+     - 3
+     - 89,772 placed
+     - -119.0 / -11,733 at a target density of 0.45
+     - not read
+     - not reached
+     - not routed
+     -
+     - r13_place_density.rst

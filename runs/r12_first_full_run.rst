@@ -91,8 +91,10 @@ Twelve minutes into the second pass the kernel stopped the router for want of me
 machine, elapsed 48 minutes). So this run has no routed database, GDS or sign-off figures, and the first whole
 sign-off run is still to be made. What we would do first:
 
-1. Route at 6 to 8 threads, whose worker memory fits the machine, from the saved global route (5_1_grt.odb), which
-   ``make route`` now reuses as a stage of its own.
+1. Bring the router's memory under the machine's 47 GB. Fewer threads alone will not do: a first pass from the same
+   global route at 6 threads (build/flow_drt1, stopped after that pass) took 38.6 GB at 80%, against 40.4 GB at
+   12 threads. The memory follows the violations, so the remedy is the same as for item 2. ``make route`` now reuses
+   the saved global route (5_1_grt.odb) as a stage of its own.
 2. Find where the M2 end-of-line and short violations lie before spending another pass. M2 carries 724,239 vias up
    to M3. The picture below shows why we suspect cell density: the placer packed the logic into the middle of the
    west half and the bank channels, and left the north-west corner and the strip south of the array nearly empty.

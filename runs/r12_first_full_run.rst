@@ -92,8 +92,9 @@ machine, elapsed 48 minutes). So this run has no routed database, GDS or sign-of
 sign-off run is still to be made. What we would do first:
 
 1. Bring the router's memory under the machine's 47 GB. Fewer threads alone will not do: a first pass from the same
-   global route at 6 threads (build/flow_drt1, stopped after that pass) took 38.6 GB at 80%, against 40.4 GB at
-   12 threads. The memory follows the violations, so the remedy is the same as for item 2. ``make route`` now reuses
+   global route at 6 threads (build/flow_drt1, stopped at the start of the second pass) ended with the same 45,384
+   violations in 61 minutes at a peak of 40.8 GB, against 31 minutes and 44.2 GB at 12 threads. It wrote no
+   violation report, because the flow writes one every fifth pass. The memory follows the violations, so the remedy is the same as for item 2. ``make route`` now reuses
    the saved global route (5_1_grt.odb) as a stage of its own.
 2. Find where the M2 end-of-line and short violations lie before spending another pass. M2 carries 724,239 vias up
    to M3. The picture below shows why we suspect cell density: the placer packed the logic into the middle of the

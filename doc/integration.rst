@@ -56,7 +56,8 @@ Scan
 ----
 
 Sixteen chains run from scan_in[i] to scan_out[i] with scan_en and test_mode at 1 and every clock at 100 MHz. The
-chains invert, and cross clock domains through lockup latches. test_mode also bypasses the reset synchronizers, so
+chains invert. Chain 15 holds the clk_apb flops alone; chains 0 to 14 hold about 1,600 flops each, and one of
+them changes from clk_core to clk_pkt through a lockup latch. test_mode also bypasses the reset synchronizers, so
 the reset ports control the flops directly during test.
 
 Hand-off views

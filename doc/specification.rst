@@ -379,8 +379,11 @@ the phase rule. The remaining hold buffers (the clk_pkt input paths at the fast 
 paths) must stay under 10% of the standard-cell area, and the final run lists them by cause.
 
 Scan uses SDFH flops (inverting output only, so chains invert) and SDFL for the negative-edge macro registers, in 16
-chains stitched by placement, with a DLLx1 lockup latch wherever a chain changes domain. Synchronizer stages are kept
-out of the chains. Clock gates are ICGx1 with SE on scan_en.
+chains, with a lockup latch wherever a chain changes domain. The chains are stitched by placement first, and again by
+clock leaf once the tree is built, so that neighbours in a chain share a leaf and their shift paths need no hold
+delay (run r14). The clk_apb flops, asynchronous to the other two clocks, form the last chain alone; the other 15
+chains share the clk_core and clk_pkt flops, and one of them changes from clk_core to clk_pkt through a DLLx1.
+Synchronizer stages are kept out of the chains. Clock gates are ICGx1 with SE on scan_en.
 
 Resets
 ------

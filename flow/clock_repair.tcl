@@ -78,6 +78,14 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
+# Scan chains by clock leaf
+# The new chains start and end anywhere in the core, so their ports' nets are
+# long; repair_design buffers them before timing repair, which could not
+# (scan_out[0] at -674.5 ps when it was left to repair_timing).
+source $::env(SCAN_RESTITCH_TCL)
+estimate_parasitics -placement
+repair_design
+
 # Propagated clocks
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -66,6 +66,8 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_cluster
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
+# The hook after the tree stitches the scan chains again by clock leaf.
+export SCAN_RESTITCH_TCL = $(FLOW_SCRIPTS)/scan_restitch.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

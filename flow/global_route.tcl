@@ -8,6 +8,15 @@
 # (run r11). The wide upper layers route easily, so they keep back 10%.
 set_global_routing_layer_adjustment M5-M7 0.10
 
+# Lower layers
+# The first detailed-routing pass of run r12 left 23,469 of its 45,384
+# violations on M2 and 12,939 on M3 (end-of-line keep-out, shorts and spacing),
+# where every cell pin is reached, while the global route used 21.8% of all
+# tracks. M2 and M3 keep back half and a third of their tracks, so that the
+# global route puts more of the wiring on M4 and above.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+
 # Clock trunks
 # The router gives this range only to clock nets that drive the tree's own
 # buffers. The leaf nets stay on the signal layers, so the flops' clock pins

@@ -31,6 +31,7 @@ ORFS_STAGES = {
 MOVED = {
     "SDC_FILE": ["floorplan"],
     "FLOW_CONSTRAINTS": ["cts"],
+    "SCAN_RESTITCH_TCL": ["cts"],
     "CORNERS": ["floorplan"],
     "SLOW_LIB_FILES": ["floorplan"],
     "FAST_LIB_FILES": ["floorplan"],

@@ -36,7 +36,7 @@ workload = "test=workload"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps flops for scan flops and stitches the chains after global placement"
+reason = "the flow swaps flops for scan flops, stitches the chains after global placement and again by clock leaf after the clock tree"
 
 [[allow]]
 what = "unread_input"

@@ -2,7 +2,7 @@
 
 # Shift clocks
 # The tester pulses every clock port together at 100 MHz, so the three clocks
-# are one synchronous family here, and chains cross domains through lockup latches.
+# are one synchronous family here; each chain stays within one clock domain.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_pkt -period 10000 [get_ports clk_pkt]
 create_clock -name clk_apb -period 10000 [get_ports clk_apb]

@@ -56,8 +56,8 @@ Scan
 ----
 
 Sixteen chains run from scan_in[i] to scan_out[i] with scan_en and test_mode at 1 and every clock at 100 MHz. The
-chains invert. Chain 15 holds the clk_apb flops alone; chains 0 to 14 hold about 1,600 flops each, and one of
-them changes from clk_core to clk_pkt through a lockup latch. test_mode also bypasses the reset synchronizers, so
+chains invert. Each chain stays in one clock domain: chains 0 to 13 hold about 1,634 clk_core flops each, chain 14
+the 1,116 clk_pkt flops and chain 15 the 251 clk_apb flops, so the longest chain sets 1,635 shift cycles. test_mode also bypasses the reset synchronizers, so
 the reset ports control the flops directly during test.
 
 Hand-off views

@@ -688,5 +688,5 @@ Scan
 
 In shift mode (scan_en = 1, test_mode = 1) every flip-flop except the synchronizer stages lies on one of 16 chains
 from scan_in[i] to scan_out[i]. The chains are stitched by the physical flow, so their length and order are given in
-the hand-off views, not here. Chains invert (the scan flops have only an inverting output), and a lockup latch sits
-wherever a chain changes clock domain. The clk_apb flops form one chain of their own.
+the hand-off views, not here. Chains invert (the scan flops have only an inverting output), and each chain stays
+within one clock domain.

@@ -379,10 +379,12 @@ the phase rule. The remaining hold buffers (the clk_pkt input paths at the fast 
 paths) must stay under 10% of the standard-cell area, and the final run lists them by cause.
 
 Scan uses SDFH flops (inverting output only, so chains invert) and SDFL for the negative-edge macro registers, in 16
-chains, with a lockup latch wherever a chain changes domain. The chains are stitched by placement first, and again by
-clock leaf once the tree is built, so that neighbours in a chain share a leaf and their shift paths need no hold
-delay (run r14). The clk_apb flops, asynchronous to the other two clocks, form the last chain alone; the other 15
-chains share the clk_core and clk_pkt flops, and one of them changes from clk_core to clk_pkt through a DLLx1.
+chains. The chains are stitched by placement first (with a DLLx1 lockup latch wherever a chain changes domain), and
+again by clock leaf once the tree is built, so that neighbours in a chain share a leaf and their shift paths need no
+hold delay (run r14). In that second stitch each clock has chains of its own, so no chain changes domain and no
+lockup latch is left: clk_core has 14 chains of about 1,634 flops, clk_pkt and clk_apb one each. In function the
+scan inputs' setup checks stay, and a latch between domains added its transparent phase to the path behind it. No
+chain starts or ends on a falling-edge flop, whose half cycle does not reach the scan ports across the core.
 Synchronizer stages are kept out of the chains. Clock gates are ICGx1 with SE on scan_en.
 
 Resets

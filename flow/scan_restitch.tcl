@@ -11,12 +11,12 @@
 #
 # What stays from the first stitch: each chain's scan_in net, as far as the
 # port's input buffer leaves it, and the pin that leads to scan_out, which
-# takes the new last flop's QN. Lockup latches are made anew wherever the
-# chain changes clock, opening on the edge opposite to the capturing flop's.
-# Each goes beside the flop that launches into it, on that flop's leaf net:
-# placed half-way to the next flop, as at placement, it drew the leaf's wire
-# out and made clk_pkt's latest pin 60 ps later (skew 109.4 ps at SS, against
-# 49.0 ps in run r12).
+# takes the new last flop's QN. The chains below change no clock; should one
+# do so, a lockup latch is made there, opening on the edge opposite to the
+# capturing flop's. It goes beside the flop that launches into it, on that
+# flop's leaf net: placed half-way to the next flop, as at placement, it drew
+# the leaf's wire out and made clk_pkt's latest pin 60 ps later (skew 109.4 ps
+# at SS, against 49.0 ps in run r12).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -228,22 +228,47 @@ if {[llength $order] != $total} {
 }
 
 # Chains
-# clk_apb is asynchronous to the other two clocks, and the functional SDC
-# bounds the paths into it by a maximum delay that ignores clock latency. A
-# lockup latch on clk_pkt before a clk_apb flop got the latch's whole
-# transparent phase added to that bound (-704.1 ps after the tree), though in
-# function the flop ignores its scan input. So the clk_apb flops form the last
-# chain alone, and the other chains take equal shares of the rest, which
-# changes clock once, from clk_core to clk_pkt.
-set apb_flops [lmap flop $order {expr {[lindex $flop 3] eq "clk_apb" ? $flop : [continue]}}]
-set other_flops [lmap flop $order {expr {[lindex $flop 3] eq "clk_apb" ? [continue] : $flop}}]
-set shared [llength $other_flops]
+# Each clock gets chains of its own, so that no chain changes clock: clk_pkt and
+# clk_apb one each, since each has fewer flops than a share, and clk_core the
+# rest. In a first version the chains changed clock at latches, and in function
+# (where a flop ignores its scan input, but the scan input's check stays) the
+# latch's whole transparent phase counted against the path behind it: -704.1 ps
+# into clk_apb under its maximum delay, -167.4 ps into clk_pkt.
+# A chain also neither starts nor ends on a falling-edge flop: the scan ports'
+# budgets count from the rising edge, and half a cycle did not reach across the
+# core (-155.7 ps from scan_in[1], -336.1 ps to scan_out[0]). The falling-edge
+# flops of a clock go, in pieces of at most half a chain, into the middle of
+# that clock's first chains.
+set chain_counts [dict create clk_core [expr {$chains - 2}] clk_pkt 1 clk_apb 1]
 set parts {}
-for {set chain 0} {$chain < $chains - 1} {incr chain} {
-  lappend parts [lrange $other_flops [expr {$chain * $shared / ($chains - 1)}] \
-    [expr {($chain + 1) * $shared / ($chains - 1) - 1}]]
+foreach clock {clk_core clk_pkt clk_apb} {
+  set rising [lmap flop $order {expr {[lindex $flop 3] eq $clock && [lindex $flop 4] eq "H" ? $flop : [continue]}}]
+  set falling [lmap flop $order {expr {[lindex $flop 3] eq $clock && [lindex $flop 4] eq "L" ? $flop : [continue]}}]
+  set count [dict get $chain_counts $clock]
+  set size [expr {[llength $rising] + [llength $falling]}]
+  set half [expr {max(1, $size / $count / 2)}]
+  set pieces [expr {min($count, int(ceil(double([llength $falling]) / $half)))}]
+  set taken 0
+  for {set k 0} {$k < $count} {incr k} {
+    set length [expr {($k + 1) * $size / $count - $k * $size / $count}]
+    set piece {}
+    if {$k < $pieces} {
+      set piece [lrange $falling [expr {$k * [llength $falling] / $pieces}] \
+        [expr {($k + 1) * [llength $falling] / $pieces - 1}]]
+    }
+    set before [expr {($length - [llength $piece]) / 2}]
+    set after [expr {$length - [llength $piece] - $before}]
+    if {$before < 1 || $after < 1} {
+      error "Scan restitch: a $clock chain would start or end on a falling-edge flop"
+    }
+    lappend parts [concat [lrange $rising $taken [expr {$taken + $before - 1}]] $piece \
+      [lrange $rising [expr {$taken + $before}] [expr {$taken + $before + $after - 1}]]]
+    incr taken [expr {$before + $after}]
+  }
 }
-lappend parts $apb_flops
+if {[llength $parts] != $chains} {
+  error "Scan restitch: [llength $parts] chains made for $chains scan ports"
+}
 
 # Stitch
 set latch_masters {H DLLx1_ASAP7_75t_L L DHLx1_ASAP7_75t_L}

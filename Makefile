@@ -136,33 +136,20 @@ cts: place
 grt: cts
 	$(STAGE) grt --output $(RESULTS)/5_1_grt.odb -- $(ORFS) do-5_1_grt
 
-# Detailed routing runs in sessions (flow/config.mk and flow/route_continue.tcl):
-# the flow's session routes the first pass, and ours continue from the saved
-# wires, ROUTE_ITERATIONS passes at most each (empty: the router's own
-# schedule), until the router reports no violation or ROUTE_SESSIONS have run.
-ROUTE_SESSIONS ?= 4
-ROUTE_ITERATIONS ?=
-ROUTE_LOGS = $(FLOW_WORK)/logs/asap7/gesso_abi/base
-ROUTE_REPORTS = $(FLOW_WORK)/reports/asap7/gesso_abi/base
+# Detailed routing
+# With glibc's allocator the router's memory grew through its first pass and was
+# not given back: 41.1 GB after it, 43.9 GB at its peak (run r14), and the
+# kernel stopped the second pass at 49 GB on this 48 GB machine (run r12). A
+# second session from the saved first pass routed everything again (run r14).
+# The router therefore runs with jemalloc, which gives freed pages back to the
+# system after a short decay, where glibc keeps them in its per-thread arenas
+# (Debian package libjemalloc2).
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 route: grt
+	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
 	$(STAGE) route --output $(RESULTS)/5_route.odb -- sh -c \
-	  "$(ORFS) do-5_2_route && $(MAKE) --no-print-directory route-sessions && \
-	   $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
-
-.PHONY: route-sessions
-route-sessions:
-	@for session in $$(seq 1 $(ROUTE_SESSIONS)); do \
-	  drc=$(ROUTE_REPORTS)/5_route_drc_session_$$session.rpt; \
-	  echo "route session $$session"; \
-	  RESULTS_DIR=$(RESULTS) ROUTE_DRC=$$drc ROUTE_ITERATIONS='$(ROUTE_ITERATIONS)' \
-	    $(OPENROAD) $(CURDIR)/flow/route_continue.tcl > $(ROUTE_LOGS)/5_2_route_session_$$session.log 2>&1 \
-	    || { tail -5 $(ROUTE_LOGS)/5_2_route_session_$$session.log; exit 1; }; \
-	  grep -E "Number of violations|elapsed time = .*peak" $(ROUTE_LOGS)/5_2_route_session_$$session.log | tail -2; \
-	  test -f $$drc || { echo "no report $$drc"; exit 1; }; \
-	  if ! grep -q "violation type" $$drc; then echo "route session $$session: no violation left"; exit 0; fi; \
-	done; \
-	echo "violations remain after $(ROUTE_SESSIONS) route sessions"; exit 1
+	  "LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
 
 final: route
 	$(STAGE) final --output $(RESULTS)/6_final.gds -- $(ORFS) do-final do-gds

@@ -74,13 +74,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
-# Detailed routing runs in sessions. The router's memory grows through a
-# session and is not given back: in run r12 its first pass ended at 41.5 GB and
-# the second was stopped by the kernel at 49 GB on this 48 GB machine. So the
-# flow's session routes the first pass only and saves it, and our own script
-# continues from the saved wires in new sessions (Makefile, route stage).
-export DETAILED_ROUTE_ARGS = -droute_end_iter 0 -drc_report_iter_step 1 -verbose 1
-export ROUTE_CONTINUE_TCL = $(FLOW_SCRIPTS)/route_continue.tcl
+# The router writes its violation report after every pass, so that a run
+# stopped on the way still shows where the violations lie.
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
 
 # Final layout
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

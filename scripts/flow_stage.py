@@ -32,7 +32,6 @@ MOVED = {
     "SDC_FILE": ["floorplan"],
     "FLOW_CONSTRAINTS": ["cts"],
     "SCAN_RESTITCH_TCL": ["cts"],
-    "ROUTE_CONTINUE_TCL": ["route"],
     "CORNERS": ["floorplan"],
     "SLOW_LIB_FILES": ["floorplan"],
     "FAST_LIB_FILES": ["floorplan"],

@@ -10,8 +10,8 @@
 # nearest neighbour. The chains then take shares of that order (below).
 #
 # What stays from the first stitch: each chain's scan_in net, as far as the
-# port's input buffer leaves it, and the pin that leads to scan_out, which
-# takes the new last flop's QN. The chains below change no clock; should one
+# port's input buffer leaves it. Each scan_out port gets a buffer of its own on
+# the new last flop's QN. The chains below change no clock; should one
 # do so, a lockup latch is made there, opening on the edge opposite to the
 # capturing flop's. It goes beside the flop that launches into it, on that
 # flop's leaf net: placed half-way to the next flop, as at placement, it drew
@@ -69,7 +69,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend heads [$first getNet]
 
-  # Back from scan_out through repeaters to the net that a scan flop drives
+  # Back from scan_out through repeaters, to check that a scan flop ends the
+  # chain. Repair may have given those repeaters functional loads of the last
+  # flop as well, so they stay where they are: the port alone leaves them and
+  # gets a buffer of its own on the new last flop (run r14's first layout moved
+  # such loads to the new last flops, and equivalence failed on 123 registers).
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tail $port
   set net [$port getNet]
@@ -80,8 +84,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set inst [$driver getInst]
     if {[::restitch_is_repeater $inst]} {
-      set tail [$inst findITerm A]
-      set net [$tail getNet]
+      set net [[$inst findITerm A] getNet]
       continue
     }
     if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -305,8 +308,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $report "$chain [$inst getName] $clock $edge [[[$inst findITerm CLK] getNet] getName]"
     set previous $flop
   }
-  set tail [lindex $tails $chain]
-  $tail connect $net
+  set port [lindex $tails $chain]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}] \
+    [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
+  [$buffer findITerm Y] connect $output
+  $port connect $output
 }
 close $report
 global_connect

@@ -316,7 +316,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
+  # A net left with the port's name, and loads that repair gave it, would join
+  # the port again in the written netlist, where a net of a port's name is the
+  # port: that net is renamed, and the port's new net takes the name.
+  set clash [$block findNet [$port getName]]
+  if {$clash ne "NULL"} {
+    $clash rename "[regsub -all {[^A-Za-z0-9_]+} [$port getName] _]old_loads"
+  }
+  set output [odb::dbNet_create $block [$port getName]]
   [$buffer findITerm Y] connect $output
   $port connect $output
 }

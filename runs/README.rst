@@ -6,7 +6,7 @@ Each run that decided something has a record beside this table. Slack is at the 
 SRAM Liberty (derated 10%) and are estimates where a macro path is involved. The layout pictures are drawn from each
 run's placed database by scripts/dump_layout.tcl and scripts/layout_picture.py.
 
-The RTL is frozen at commit 79ce41f, the RTL of runs r08 to r12. A later RTL change is recorded here with the report,
+The RTL is frozen at commit 79ce41f, the RTL of runs r08 to r14. A later RTL change is recorded here with the report,
 review finding or failing test that called for it.
 
 .. list-table::
@@ -152,3 +152,13 @@ review finding or failing test that called for it.
      - not routed
      -
      - r13_place_density.rst
+   * - r14
+     - detailed route (running)
+     - 3
+     - r12 placement; 102,137 instances after the tree
+     - +0.13 after the tree; -29.9 / -110.3 after global route
+     - +10.0 after global route
+     - 0
+     - 40,856 after the first pass (of a netlist later mended)
+     - hold cells 5,877 after the tree (428.4 um2, 2.52%), 323 more after global route
+     - r14_scan_by_leaf.rst

@@ -176,6 +176,6 @@ The final layout
 ----------------
 
 The detailed route of the mended netlist started at 03:50 at 14 threads, with jemalloc, from the global route above
-(build/flow). Its first pass ended at 04:27 with 41,351 violations, the same kinds in the same layers as before
+(build/flow). Its first pass took 27.7 minutes (peak 39.5 GB, 5.3 GB at its end) and left 41,351 violations, the same kinds in the same layers as before
 (M2 end-of-line keep-out 8,499, M2 recheck 6,930, M3 recheck 4,512, M3 spacing 3,203, M2 shorts 2,377), and its
 second pass was running when this record was written; its outcome goes here when it has one.

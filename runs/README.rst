@@ -153,12 +153,12 @@ review finding or failing test that called for it.
      -
      - r13_place_density.rst
    * - r14
-     - detailed route (running)
+     - detailed route (stopped in its fourth pass)
      - 3
      - r12 placement; 102,137 instances after the tree
      - +0.13 after the tree; -29.9 / -110.3 after global route
      - +10.0 after global route
      - 0
-     - 40,856 after the first pass (of a netlist later mended)
+     - 41,351 / 7,010 / 5,228 after passes 0, 1 and 2
      - hold cells 5,877 after the tree (428.4 um2, 2.52%), 323 more after global route
      - r14_scan_by_leaf.rst

@@ -177,5 +177,30 @@ The final layout
 
 The detailed route of the mended netlist started at 03:50 at 14 threads, with jemalloc, from the global route above
 (build/flow). Its first pass took 27.7 minutes (peak 39.5 GB, 5.3 GB at its end) and left 41,351 violations, the same kinds in the same layers as before
-(M2 end-of-line keep-out 8,499, M2 recheck 6,930, M3 recheck 4,512, M3 spacing 3,203, M2 shorts 2,377), and its
-second pass was running when this record was written; its outcome goes here when it has one.
+(M2 end-of-line keep-out 8,499, M2 recheck 6,930, M3 recheck 4,512, M3 spacing 3,203, M2 shorts 2,377). Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time at 14 threads
+     - Peak memory
+   * - 0
+     - 41,351
+     - 27.7 min
+     - 39.5 GB
+   * - 1
+     - 7,010
+     - 45.8 min
+     - 40.8 GB
+   * - 2
+     - 5,228
+     - 42.5 min
+     - 40.8 GB (4.6 GB at its end)
+
+The fourth pass was running when the session that built this run ended, which stopped the router; so this run
+has no routed database. The passes slow down while the violations fall slowly, and the violations of the first pass
+lie where the placer packed the logic (x = 40 to 100 um). What comes next: either let the router run its whole
+schedule from the saved global route (about 2 hours for the first three passes alone), or first spread the logic of
+that band, by a local density limit or padding judged at global route, so that the router converges sooner.

@@ -118,8 +118,12 @@ set_max_delay -ignore_clock_latency 2560 -from [get_ports rst_pkt_n] -to $functi
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_apb_n] -to $functional
 set_false_path -hold -from [get_ports {rst_core_n rst_pkt_n rst_apb_n}] -to $functional
 
-# hdr_ready falls through the asynchronous clear of the packet-side reset
-# synchronizers, a path that starts at no clock edge, as in the functional mode.
+# Both resets reach hdr_ready without a register, through the asynchronous
+# clear of their synchronizers and, with test_mode free, through the scan bypass.
+# Under the shift input delay this port-to-port path had no budget left (-2,113 ps
+# in run r10) and took most of every repair, so the flow leaves it out. The
+# sign-off modes time it, function under the reset bound and shift under the
+# shift port budgets.
 set_false_path -from [get_ports {rst_core_n rst_pkt_n}] -to [get_ports hdr_ready]
 
 # Crossings between clk_apb and the core family

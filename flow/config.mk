@@ -46,6 +46,14 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Placement
+# At the platform's density of 0.60 the placer packed the logic west of the
+# array, and the clock tree and its hold cells then filled those rows to 70 to
+# 82% (run r14), where the first routing pass left most of its violations. A
+# target of 0.55 with a site of padding on each side of every cell keeps them
+# at 65% or less after the tree, save a few tiles (run r15).
+export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

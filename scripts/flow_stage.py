@@ -40,7 +40,7 @@ MOVED = {
 }
 
 # Variables that name the run rather than its content
-IGNORED = {"WORK_HOME", "LOG_DIR", "FLOW_SCRIPTS", "PROJECT_DIR", "TABLE_MACRO", "QUEUE_MACRO", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR", "FLOW_HOME",
+IGNORED = {"WORK_HOME", "FLOW_DIR", "LOG_DIR", "FLOW_SCRIPTS", "PROJECT_DIR", "TABLE_MACRO", "QUEUE_MACRO", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR", "FLOW_HOME",
            "DESIGN_CONFIG", "DESIGN_DIR", "SCRIPTS_DIR", "UTILS_DIR", "PLATFORM_DIR",
            "NUM_CORES", "OPENROAD_ARGS", "OPENROAD_CMD", "YOSYS_FLAGS", "TIME_CMD", "GALLERY_REPORT"}
 
@@ -74,6 +74,12 @@ def stage_key(stage, values, stage_lists, previous_key):
     wanted = ORFS_STAGES[stage]
     digest = hashlib.sha256(previous_key.encode())
     cache = {}
+
+    # Paths into the flow folder name the run, and the files there are results of
+    # earlier stages, which the previous key already stands for. So the key is the
+    # same in every flow folder, and a file that a stage writes for itself (the
+    # clock period of synthesis) does not change the key once it exists.
+    work = values.get("WORK_HOME", "").rstrip("/")
     for name in sorted(values):
         if name in IGNORED:
             continue
@@ -81,8 +87,10 @@ def stage_key(stage, values, stage_lists, previous_key):
         if stages and "All stages" not in stages and not (wanted & set(stages)):
             continue
         value = values[name]
-        digest.update(f"{name}={value}\n".encode())
+        digest.update(f"{name}={value.replace(work, '$WORK_HOME') if work else value}\n".encode())
         for word in value.split():
+            if work and word.startswith(work + "/"):
+                continue
             if os.path.isfile(word):
                 digest.update(f"{word}:{file_digest(word, cache)}\n".encode())
     return digest.hexdigest()

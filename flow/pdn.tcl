@@ -9,6 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M6 and M7 carry no straps. M5 reaches M8 through via stacks, whose M6 and M7
 # cuts need a wider pitch than pdngen's default to keep their spacing rule.
+# A stack filled across the whole 1.6 um of an M8 strap leaves M6 pads 1.536 um
+# tall, over the deck's 0.64 um limit (M6.W.2 in the sign-off run of r15), and
+# takes M6 and M7 tracks from the signal wiring; four rows of cuts keep the pads
+# at 0.288 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,7 +21,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros

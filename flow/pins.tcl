@@ -38,11 +38,16 @@ lappend west {*}[header_bytes hdr_data 64 127] {*}[header_bytes hdr_meta 0 7]
 
 set pitch [expr {($core_top - $core_bottom) / [llength $west]}]
 set y [expr {$core_top - $pitch / 2.0}]
+# Each pin is exactly as tall as its layer's wire. A taller pin and the wire
+# that leaves it form a shape that is not a rectangle, which the M4 rules forbid,
+# and the router cannot mend that (403 violations at the west edge of run r14).
 set layers {M4 M6}
+set tech [$block getTech]
 set index 0
 foreach name $west {
   set layer [lindex $layers [expr {$index % 2}]]
-  place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size {0.240 0.032} \
+  set height [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+  place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [list 0.240 $height] \
     -force_to_die_boundary
   set y [expr {$y - $pitch}]
   incr index

@@ -63,12 +63,32 @@ set_output_delay {*}$outside -max 4000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # South edge: test ports
+# Chain i runs from scan_in[i] to scan_out[i]. The flow gives chains 0 to 13 to
+# clk_core, chain 14 to clk_pkt and chain 15 to clk_apb, and the ports of each
+# chain take the budget of its own clock, so that no chain crosses a clock at
+# its ends.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 14} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
 set outside [at_mean_arrival clk_core]
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports [list scan_en test_mode {*}$core_scan_in]]
 set_input_delay {*}$outside -max 256 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 256 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 256 [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+set outside [at_mean_arrival clk_pkt]
+set_input_delay {*}$outside -max 768 [get_ports {scan_in[14]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$outside -max 768 [get_ports {scan_out[14]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[14]}]
+set outside [at_mean_arrival clk_apb]
+set_input_delay {*}$outside -max 3000 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 3000 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 # The resets are asynchronous. Each port takes the usual budget on its own

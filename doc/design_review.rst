@@ -48,7 +48,7 @@ first review and N1 to N5 from the second.
        leaves the gated registers untimed for hold while sign-off times them.
      - high
      - The flow's SDC leaves scan_en and test_mode free; only the sign-off modes set them.
-     - First full sign-off run, shift-mode hold at the fast corner (not run yet)
+     - First whole sign-off run (run r15b), shift-mode hold at the fast corner
    * - R6
      - 23 hosts send DISCOVER together at power-up; a 16-entry transaction table loses 7 exchanges, and 16 unanswered
        DISCOVERs from one port fill it for good.
@@ -82,7 +82,7 @@ first review and N1 to N5 from the second.
      - The phase-rule reason for the hold multicycle on the capture registers is false in shift mode.
      - medium
      - The multicycle is in the func SDC only; in shift those paths are repaired.
-     - Shift-mode timing of the first full run (not run yet); the phase-0 assertion in every bench run
+     - Shift-mode timing of the first whole sign-off run (run r15b); the phase-0 assertion in every bench run
    * - N1
      - With ND learning on, one DAD NS from port 7 for an address bound to the host on port 5 installs a binding at
        once, so port 7 can then send from that address.
@@ -121,11 +121,15 @@ Status
 ------
 
 Every bench run named above passes on the RTL of the commit that last changed this file, and so do the model tests.
-R8 and R10 are answered by the placements: the half-cycle macro input paths had +92 ps (run r02, WAYS = 4),
-+143 ps (run r08) and +133.5 ps (run r12, WAYS = 3) of slack at the slow corner on ideal clocks, and the first full
-run (runs/r12_first_full_run.rst) synthesized 86,164 cells and placed 88,623 at 51.96% utilization. R5 and R11 wait
-for the first whole sign-off run: run r12 reached global routing, and its detailed routing stopped for want of
-memory, so no shift-mode hold at FF has been measured on a routed layout.
+The first whole sign-off run (runs/r15_first_signoff.rst, a layout whose detailed route was stopped after two passes)
+answers the four findings that needed a layout:
+
+- R5: the shift mode, with scan_en and test_mode held by case analysis, misses hold at FF on one endpoint only, by
+  1.9 ps, and that endpoint is a reset crossing into a clk_apb synchronizer, not a gated register.
+- R8: the worst path into a macro pin at the slow corner is a half-cycle path inside its site, with +39.7 ps.
+- R10: 86,164 synthesized cells at WAYS = 3 and 100,708 placed, with 51.96% utilization at the floorplan.
+- R11: the shift SDC has no hold relaxation on the capture registers, and their D pins pass hold at all three
+  corners.
 
 Two covering tests are weaker than their findings. For N2, the capacity run sends a RELEASE and a renewal while
 relocations run, but nothing shows that a walk was in progress at that moment, and a unit-level mutant that removes a

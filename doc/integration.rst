@@ -57,8 +57,9 @@ Scan
 
 Sixteen chains run from scan_in[i] to scan_out[i] with scan_en and test_mode at 1 and every clock at 100 MHz. The
 chains invert. Each chain stays in one clock domain: chains 0 to 13 hold about 1,634 clk_core flops each, chain 14
-the 1,116 clk_pkt flops and chain 15 the 251 clk_apb flops, so the longest chain sets 1,635 shift cycles. test_mode also bypasses the reset synchronizers, so
-the reset ports control the flops directly during test.
+the 1,116 clk_pkt flops and chain 15 the 251 clk_apb flops, so the longest chain sets 1,635 shift cycles. In the functional SDC each chain's ports
+take the budget of that chain's clock. test_mode also bypasses the reset synchronizers, so the reset ports control the
+flops directly during test.
 
 Hand-off views
 --------------

@@ -6,7 +6,7 @@ Each run that decided something has a record beside this table. Slack is at the 
 SRAM Liberty (derated 10%) and are estimates where a macro path is involved. The layout pictures are drawn from each
 run's placed database by scripts/dump_layout.tcl and scripts/layout_picture.py.
 
-The RTL is frozen at commit 79ce41f, the RTL of runs r08 to r14. A later RTL change is recorded here with the report,
+The RTL is frozen at commit 79ce41f, the RTL of runs r08 to r17. A later RTL change is recorded here with the report,
 review finding or failing test that called for it.
 
 .. list-table::
@@ -162,3 +162,33 @@ review finding or failing test that called for it.
      - 41,351 / 7,010 / 5,228 after passes 0, 1 and 2
      - hold cells 5,877 after the tree (428.4 um2, 2.52%), 323 more after global route
      - r14_scan_by_leaf.rst
+   * - r15a
+     - global route
+     - 3
+     - density 0.60, one site of padding
+     - -182.4 after the tree (one endpoint); -26.4 / -36.6 after global route
+     - +10.0 after global route
+     - 0
+     - not routed
+     - hold cells 6,021 after the tree (438.9 um2, 2.57%)
+     - r15_first_signoff.rst
+   * - r15b
+     - GDS and a whole sign-off run (route stopped after two passes)
+     - 3
+     - density 0.55, one site of padding; 100,708 placed
+     - -9.9 / -48.7 after global route; -41.8 / -2,253 at sign-off (SS, 156 endpoints)
+     - +3.6 func FF; -1.9 shift FF (one endpoint)
+     - 0
+     - 37,315 / 5,749 after passes 0 and 1; 4,253 and 347 shorts at sign-off
+     - 17,180
+     - r15_first_signoff.rst
+   * - r16
+     - global route
+     - 3
+     - r15b with the west pins as tall as their wire
+     - -10.0 / -34.4 after global route
+     - +10.0 after global route
+     - 0
+     - not routed
+     - hold cells 5,711 after the tree (416.3 um2, 2.43%)
+     - r15_first_signoff.rst

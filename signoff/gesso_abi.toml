@@ -91,9 +91,3 @@ scheme = "qualified"
 from = ["core_regs.access_read_data"]
 reason = "held by clk_core from the access until the next request; clk_apb takes it on the synchronized acknowledge"
 
-
-[[crossing]]
-scheme = "other"
-from = ["event_queue.reader.head_record"]
-to = ["scan_out"]
-reason = "the clk_apb scan chain ends on an event-queue record register; scan_out is read only in shift, where every clock is one tester clock"

@@ -91,6 +91,29 @@ table (clknet_0_inspect.txn_table.entries[*].record_clk and their clones), which
 The final stage (fill, extraction, GDS) ran with ORFS's do-final and do-gds directly on r15b's routed database,
 because the pin change had already landed and the stage keys would have started r15b again from the floorplan.
 
+Stage times of r15b, at 7 threads through global routing (two such runs side by side) and 14 threads in detailed
+routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Global placement, resizing, detailed placement
+     - 7.8, 4.2 and 4.1 min
+   * - Clock tree with our repair hook
+     - 12.9 min
+   * - Global routing with its repair
+     - 21.9 min
+   * - Detailed routing, two passes
+     - 73.1 min
+   * - Final report (extraction, drop estimate) and GDS
+     - 10.7 min
+   * - Sign-off command, every check
+     - 36 min
+   * - Our own checks and their damaged cases
+     - about 40 min
+
 Sign-off
 --------
 
@@ -119,7 +142,7 @@ in 36 minutes: SIGNOFF FAIL, 20 checks passed, 7 failed and rtl open.
      - 181 shorts, the same unfinished route
    * - drc
      - 3 of 13 items
-     - M6.W.2 (242, grid via stacks), V7.M7.EN.1 (27, grid via stacks under two VSS straps), and 241 markers of
+     - M6.W.2 (242, grid via stacks), V7.M7.EN.1 (27, the last cut of grid via stacks on three M8 strap rows), and 241 markers of
        seven rules at x = 50 to 58 um, y = 137 to 146 um beside a via stack, where the route is unfinished
    * - slack
      - 42 of 45 items
@@ -150,6 +173,19 @@ Slack by mode and corner:
    * - shift
      - +1,310 / +1,423 / +1,492
      - +2.7 / -1.3 / -1.9
+
+Worst setup slack by path class in function at SS (scripts/report_timing.tcl with the func SDC and the final SPEF,
+whose clk_core TNS equals the sign-off figure):
+
+.. code-block:: text
+
+   clk_core macro -> clk_core register      264.3  ...way[2].bank[1].word[0].u_site.u_sram.u_macro/rd_out[98] -> way[2].u_read.read_word[98]
+   clk_core register -> clk_core macro       39.7  ...way[1].bank[0].word[0].u_site.macro_data[9] -> u_macro/wd_in[9]
+   clk_core register -> clk_core register   -41.8  front.walker.capture_next[414] -> front.walker.second_select[36]
+   clk_core register -> clk_pkt register    330.4  front.transfer.return_valid -> front.header_rx.verdict_data_out[8]
+   clk_pkt register -> clk_core register     10.7  front.header_rx.beat_first -> front.transfer.third_lane[7]...lane_gate/ENA
+   clk_core port -> clk_pkt register         88.7  rst_core_n -> reset_ctrl.core_reset_to_pkt.first_stage
+   clk_apb register -> clk_core register    617.6  apb_bridge.held_write_data[17] -> apb_bridge.access_write_data[17]
 
 Setup at TT and FF and hold in function at every corner pass. The one shift hold miss is the reset crossing from
 clk_core into the clk_apb synchronizer (core_run_root to core_reset_to_apb.first_stage), whose D pin scan_en

@@ -215,6 +215,7 @@ module gesso_abi_tb;
   int worst_latency_multi;
   longint verdicts_seen;
   logic [5:0] observed_reason[256];
+  longint observed_accept[256];
 
   function automatic int flight_count();
     return in_flight.size() + ((current_frame != null && current_beat > 0) ? 1 : 0);
@@ -343,6 +344,7 @@ module gesso_abi_tb;
 
     check_latency(entry, latency);
     observed_reason[entry.frame.tag] = verdict[14:9];
+    observed_accept[entry.frame.tag] = entry.accept_core;
     info = model.parse(entry.frame);
     allowed = model.predict(info, entry.accept_core + 9);
     if (entry.frame.expected_reason >= 0) begin
@@ -1795,6 +1797,18 @@ module gesso_abi_tb;
     int passed;
     logic [47:0] mac;
     abi_frame frame;
+    int class_burst[3] = '{2, 3, 1};
+    int class_period[3] = '{400, 550, 750};
+    string class_names[3] = '{"ARP", "ND", "DHCP"};
+    int class_tags[3][$];
+    int class_sent[3];
+    int class_passed[3];
+    longint class_first[3];
+    longint class_last[3];
+    longint window;
+    longint low;
+    longint high;
+    string text;
 
     set_trust(24'(1) << SERVER_PORT);
     bind_hosts(4, 6, 1, 1);
@@ -1953,6 +1967,52 @@ module gesso_abi_tb;
       end
     end
     checkpoint("rate every bucket");
+
+    // Refill per class
+    foreach (class_period[c]) set_rate(c, class_burst[c], class_period[c]);
+    mac = host_mac(7, 30);
+    foreach (class_sent[c]) begin
+      class_sent[c] = 0;
+      class_passed[c] = 0;
+      class_first[c] = -1;
+    end
+    for (int batch = 0; batch < 4; batch++) begin
+      foreach (class_tags[c]) class_tags[c].delete();
+      for (int round = 0; round < 75; round++) begin
+        class_tags[CLASS_LIMIT_ARP].push_back(send(abi_frames::arp_frame(7, port_vlan(7), mac, mac, host_ip(7, 30),
+                                                                         32'h0a63_0001)));
+        class_tags[CLASS_LIMIT_ND].push_back(send(abi_frames::nd_frame(7, port_vlan(7), mac, host_ip6(7, 30), 135,
+                                                                       host_ip6(7, 31))));
+        class_tags[CLASS_LIMIT_DHCP].push_back(send(abi_frames::dhcp_frame(7, port_vlan(7), mac, 0, 8,
+                                                                           32'h0c0c_0000 + 32'(75 * batch + round),
+                                                                           mac)));
+        send_idle(15);
+      end
+      drain();
+      foreach (class_tags[c]) begin
+        foreach (class_tags[c][i]) begin
+          class_sent[c]++;
+          if (observed_reason[class_tags[c][i]] != REASON_RATE_LIMIT) class_passed[c]++;
+          if (class_first[c] < 0) class_first[c] = observed_accept[class_tags[c][i]];
+          class_last[c] = observed_accept[class_tags[c][i]];
+        end
+      end
+    end
+
+    // No refill is lost, since each bucket gets a header more often than once a period. A token is taken
+    // between the header's first beat and its verdict, at most 9 clk_pkt cycles apart, so the window of
+    // refills is known to within 27 core cycles.
+    foreach (class_period[c]) begin
+      window = class_last[c] - class_first[c];
+      low = class_burst[c] + (window - 27) / class_period[c];
+      high = class_burst[c] + (window + 27 + class_period[c] - 1) / class_period[c];
+      text = $sformatf("%s refill: %0d of %0d headers passed over %0d core cycles, expected %0d..%0d",
+                       class_names[c], class_passed[c], class_sent[c], window, low, high);
+      checks++;
+      if (class_passed[c] < low || class_passed[c] > high) fail(text);
+      else $display("%0t ps: %s", $time, text);
+    end
+    checkpoint("rate refill per class");
   endtask
 
   // Leases and aging

@@ -43,8 +43,8 @@ synthesis reused) were taken to global routing side by side at 7 threads:
      - 358.5 to 461.6 ps
      - -9.9 / -48.7 ps, +8.5 ps
 
-In r15a the single bad endpoint is a half-cycle path inside a bank channel whose inverter was placed 130 um away,
-beside other loads of the column register, so five repeaters carry it out and back. r15b was taken on. Its global
+In r15a the single bad endpoint is a half-cycle path between two registers of a bank channel at (124, 290) um, which
+runs through five repeaters to an inverter that the placer put at (72, 158) um and back. r15b was taken on. Its global
 route has no overflow, with 1,485,706 um of wire (r14: 1,382,102 um) and 39.1% of M2 and 53.3% of M3 in use. Its
 clk_pkt tree is 53 ps later at its latest sinks than r14's: the header controls (front.header_rx.beat_last,
 header_open, beat_valid, front.transfer.phase_toggle) now sit 15 to 35 um east of the clk_pkt input registers.
@@ -189,7 +189,8 @@ whose clk_core TNS equals the sign-off figure):
 
 Setup at TT and FF and hold in function at every corner pass. The one shift hold miss is the reset crossing from
 clk_core into the clk_apb synchronizer (core_run_root to core_reset_to_apb.first_stage), whose D pin scan_en
-deselects in shift; the flow SDC cuts that crossing, so the flow never repaired it.
+deselects in shift. The flow times it with its shift clocks, and its hold repair left the block at +8.5 ps after
+global routing; the routed parasitics took the rest.
 
 The crossings miss is mended in the func SDC: chains 0 to 13 keep clk_core budgets at their ports, chain 14 takes
 clk_pkt's and chain 15 clk_apb's, and the [[crossing]] entry for the old chain end is gone. Run again on the same

@@ -192,3 +192,13 @@ review finding or failing test that called for it.
      - not routed
      - hold cells 5,711 after the tree (416.3 um2, 2.43%)
      - r15_first_signoff.rst
+   * - r17
+     - detailed route (whole schedule, running)
+     - 3
+     - r15b's placement settings with the pin and grid fixes
+     - -2.0 / -2.5 after global route
+     - +10.0 after global route
+     - 0
+     - 35,815 / 4,857 after passes 0 and 1
+     - hold cells 5,537 after the tree (403.6 um2, 2.35%)
+     - r15_first_signoff.rst

@@ -259,11 +259,45 @@ Design review findings
 - R11 (phase-rule hold relaxation in shift): the shift SDC has no such relaxation, so the capture registers' D pins
   are timed for hold like any other there, and they pass at all three corners.
 
+Run r17: the two fixes
+----------------------
+
+Run r17 is the committed flow after both fixes (commit 55c1555 and later), built in build/flow with ``make route`` at
+6 threads to global routing and 14 in detailed routing. After the tree it has 5,537 hold cells (2.35%) and clk_pkt at
+360.5 to 429.7 ps at SS (skew 69.2 ps); after global routing setup is -2.0 ps (TNS -2.5 ps) and hold +10.0 ps, with no
+overflow and 1,482,486 um of wire. Its router runs the whole schedule; the first two passes against r15b's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After pass
+     - r15b
+     - r17
+   * - 0
+     - 37,315
+     - 35,815 (27.3 min, peak 40.2 GB)
+   * - 1
+     - 5,749
+     - 4,857 (46.2 min)
+   * - 1, at the west pins (x < 1 um)
+     - 834
+     - 34
+   * - 1, against VDD or VSS
+     - 840
+     - 942
+   * - 1, on clock nets
+     - 1,006
+     - 968
+
+The pin fix removed the west-edge violations. The ones against the supplies, mostly M3 spacing beside the stacks from
+the M2 rails to the M5 straps, did not fall, and neither did those on the gated clock nets; those two are the next
+causes to work on.
+
 What we would fix first
 -----------------------
 
-1. Route the layout with the two fixes above to the end of the router's schedule (build/flow holds its global route,
-   run r17), judged by the violations after the first two passes against r15b's 5,749.
+1. Route run r17 to the end of the router's schedule (its global route is kept in build/flow), then look at the
+   supply-stack and gated-clock violations that remain.
 2. Repair slew, setup and hold on the routed database as a scripted stage, then mend what is left by ECO.
 3. Bring the clk_pkt header controls back beside the clk_pkt tree (or give them a leaf of their own), which would
    also cut the clock slew miss and part of the clk_core to clk_pkt skew.

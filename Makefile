@@ -126,7 +126,7 @@ include checks/checks.mk
 # Clock tree, routing and final layout
 # ORFS drops SDC_FILE before the hook after the clock tree, which reads the
 # constraints again, so the path goes in under a name of its own.
-.PHONY: cts grt route final
+.PHONY: cts grt route repair final
 
 cts: place
 	$(STAGE) cts --output $(RESULTS)/4_cts.odb -- $(ORFS) FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) do-cts
@@ -148,10 +148,18 @@ JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 route: grt
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
-	$(STAGE) route --output $(RESULTS)/5_route.odb -- sh -c \
-	  "LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
+	$(STAGE) route --output $(RESULTS)/5_2_route.odb -- sh -c "LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route"
 
-final: route
+# Repair after detailed routing
+# ORFS's run target passes the script's output through tee, which hides its
+# exit status, so the stage checks for the database that the script writes last.
+repair: route
+	$(STAGE) repair --output $(RESULTS)/5_route.odb -- sh -c \
+	  "rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
+	  LD_PRELOAD=$(JEMALLOC) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair run && \
+	  test -f $(RESULTS)/5_3_fillcell.odb && $(ORFS) do-5_route do-5_route.sdc"
+
+final: repair
 	$(STAGE) final --output $(RESULTS)/6_final.gds -- $(ORFS) do-final do-gds
 
 # Sign-off

@@ -85,6 +85,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 # The router writes its violation report after every pass, so that a run
 # stopped on the way still shows where the violations lie.
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
+# Timing and slew are repaired on the extracted routed wires, and the router
+# then draws the nets that the repair touched.
+export ROUTE_REPAIR_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
 # Final layout
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -10,7 +10,7 @@ import sys
 
 import yaml
 
-STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "final"]
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "repair", "final"]
 
 # Stage names of the ORFS variable list that each of our stages covers
 ORFS_STAGES = {
@@ -20,6 +20,7 @@ ORFS_STAGES = {
     "cts": {"cts"},
     "grt": {"grt"},
     "route": {"route"},
+    "repair": {"repair"},
     "final": {"final"},
 }
 
@@ -32,6 +33,7 @@ MOVED = {
     "SDC_FILE": ["floorplan"],
     "FLOW_CONSTRAINTS": ["cts"],
     "SCAN_RESTITCH_TCL": ["cts"],
+    "ROUTE_REPAIR_TCL": ["repair"],
     "CORNERS": ["floorplan"],
     "SLOW_LIB_FILES": ["floorplan"],
     "FAST_LIB_FILES": ["floorplan"],

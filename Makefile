@@ -151,8 +151,7 @@ route: grt
 	$(STAGE) route --output $(RESULTS)/5_2_route.odb -- sh -c "LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route"
 
 # Repair after detailed routing
-# ORFS's run target passes the script's output through tee, which hides its
-# exit status, so the stage checks for the database that the script writes last.
+# The stage also checks for the database that the script writes last.
 repair: route
 	$(STAGE) repair --output $(RESULTS)/5_route.odb -- sh -c \
 	  "rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \

@@ -85,9 +85,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 # The router writes its violation report after every pass, so that a run
 # stopped on the way still shows where the violations lie.
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
-# Timing and slew are repaired on the extracted routed wires, and the router
-# then draws the nets that the repair touched.
+# Timing is repaired on the extracted routed wires. Repair that adds cells, and
+# the router's pass over the nets it touched, run only with ROUTE_REPAIR_ROUTING
+# = 1 (see route_repair.tcl).
 export ROUTE_REPAIR_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export ROUTE_ECO_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
+export ROUTE_REPAIR_ROUTING = 0
 
 # Final layout
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

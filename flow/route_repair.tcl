@@ -1,5 +1,4 @@
-# Repair after detailed routing: extracted parasitics, timing and slew repair,
-# incremental routing of the nets it touched, filler cells
+# Repair after detailed routing, on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -43,165 +42,49 @@ proc report_state {label} {
 }
 report_state "routed, before repair"
 
-# Pins and places of every net
-# A net whose cells changed, moved or were resized loses its wires below, so
-# that the router draws it again.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_pins $net]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# Repair
+# The router's incremental pass sweeps the whole die as its first pass does:
+# on run r15b's database it took 42 GB and was not a tenth of the way through
+# after 8 minutes at 12 threads. Unless ROUTE_REPAIR_ROUTING is 1, the repair
+# therefore only swaps threshold voltages on setup paths, which keeps every
+# footprint and wire, and leaves hold, slew and clock-leaf repair, which need
+# new cells and wires, to route_eco.tcl.
+if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
+  source $::env(ROUTE_ECO_TCL)
+  extract_routed $results/5_2_repair.spef
+} else {
+  # The global router follows every master swap once it holds the routes, and
+  # without its incremental mode a swap stopped OpenROAD with a crash.
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -setup_margin 2 -repair_tns 100 -verbose
 
-# Clock leaves
-# Sign-off allows 60 ps of slew at a clock pin. A leaf whose registers see more
-# than that at the slow corner gets a second buffer of its own type, fed from
-# the leaf buffer's input. If those registers are under half of the leaf, they
-# move to it; otherwise the leaf is cut in two halves along its longer side,
-# and the half farther from the leaf buffer moves.
-proc halves {iterms} {
-  set points {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend points [list $iterm $x $y]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-  set half [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-}
-proc centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
-sta::worst_slack_cmd max
-set slow_leaves [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 60.0} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  dict lappend slow_leaves [[$iterm getNet] getName] $iterm
-}
-set split 0
-dict for {name slow} $slow_leaves {
-  set net [$block findNet $name]
-  set leaf [[$net getFirstOutput] getInst]
-  set master [$leaf getMaster]
-  if {![string match BUF* [$master getName]]} {
-    puts "Route repair: clock net $name is driven by [$leaf getName], left as it is"
-    continue
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend sinks $iterm
+  # Slew
+  # The driver of a net over its slew limit takes its fastest threshold
+  # voltage, which has the same footprint and pins.
+  report_check_types -max_slew -violators -format end > $reports/5_2_repair_slew.txt
+  set handle [open $reports/5_2_repair_slew.txt]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set drivers [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      dict set drivers [$inst getName] $inst
     }
   }
-  set moved $slow
-  if {2 * [llength $slow] >= [llength $sinks]} {
-    lassign [halves $sinks] low high
-    lassign [$leaf getLocation] leaf_x leaf_y
-    lassign [centre $low] low_x low_y
-    lassign [centre $high] high_x high_y
-    set moved [expr {abs($low_x - $leaf_x) + abs($low_y - $leaf_y) >
-      abs($high_x - $leaf_x) + abs($high_y - $leaf_y) ? $low : $high}]
+  set swapped 0
+  foreach inst [dict values $drivers] {
+    set fast [regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
+    set master [[ord::get_db] findMaster $fast]
+    if {$master ne "NULL" && $fast ne [[$inst getMaster] getName]} {
+      $inst swapMaster $master
+      incr swapped
+    }
   }
-  set buffer [odb::dbInst_create $block $master "clock_split_$split"]
-  $buffer setLocation {*}[centre $moved]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  set branch [odb::dbNet_create $block "clock_split_${split}_net"]
-  $branch setSigType CLOCK
-  [$buffer findITerm Y] connect $branch
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  puts "Route repair: [llength $moved] of [llength $sinks] clock pins of $name moved to clock_split_$split\
-    ([llength $slow] over 60 ps)"
-  incr split
+  puts "Route repair: [dict size $drivers] drivers of nets over the slew limit, $swapped swapped to SLVT"
+  global_route -end_incremental
 }
-global_connect
-
-# Repair
-# Slew and capacitance come first, then setup, then hold with a margin of
-# 5 ps, since the repaired nets are routed again after it.
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
-  puts "Route repair: hold stopped: $message"
-}
-
-# Legalize
-# Only new and resized cells may move. The others are locked for the
-# detailed placement and placed again after it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Nets to route again
-set changed 0
-set cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "Route repair: $cells new cells, $changed nets to route again"
-global_route -end_incremental
-
-# Detailed routing of the changed nets
-set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : ""}]
-detailed_route -output_drc $reports/5_2_repair_drc.rpt {*}$route_args
-if {[repair_antennas]} {
-  detailed_route -output_drc $reports/5_2_repair_drc.rpt {*}$route_args
-}
-check_antennas -report_file $reports/5_2_repair_antennas.log
-if {![design_is_routed]} {
-  error "Route repair: the design has unrouted nets"
-}
-
-# Timing after the repair, on wires extracted again
-extract_routed $results/5_2_repair.spef
 report_state "after repair"
 orfs_write_db $results/5_2_repair.odb
 

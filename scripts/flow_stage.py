@@ -34,6 +34,8 @@ MOVED = {
     "FLOW_CONSTRAINTS": ["cts"],
     "SCAN_RESTITCH_TCL": ["cts"],
     "ROUTE_REPAIR_TCL": ["repair"],
+    "ROUTE_ECO_TCL": ["repair"],
+    "ROUTE_REPAIR_ROUTING": ["repair"],
     "CORNERS": ["floorplan"],
     "SLOW_LIB_FILES": ["floorplan"],
     "FAST_LIB_FILES": ["floorplan"],

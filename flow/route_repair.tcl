@@ -54,7 +54,9 @@ if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
   extract_routed $results/5_2_repair.spef
 } else {
   # The global router follows every master swap once it holds the routes, and
-  # without its incremental mode a swap stopped OpenROAD with a crash.
+  # without its incremental mode a swap stopped OpenROAD with a crash. Ending
+  # that mode would route the nets of every swapped cell again and take their
+  # detailed wires off (203 nets in run r18), so it is never ended.
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin 2 -repair_tns 100 -verbose
 
@@ -83,9 +85,20 @@ if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
     }
   }
   puts "Route repair: [dict size $drivers] drivers of nets over the slew limit, $swapped swapped to SLVT"
-  global_route -end_incremental
 }
 report_state "after repair"
+
+# Every net with two or more pins must still have its wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "Route repair: $unrouted nets have no wires"
+}
 orfs_write_db $results/5_2_repair.odb
 
 # Filler cells

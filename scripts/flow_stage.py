@@ -43,10 +43,13 @@ MOVED = {
     "RTL_PACKAGES": ["synth"],
 }
 
-# Variables that name the run rather than its content
+# Variables that name the run rather than its content. ORFS fills the RESULTS_
+# lists from the files already in the results folder, so a finished layout
+# would otherwise change the key of every stage (run r18).
 IGNORED = {"WORK_HOME", "FLOW_DIR", "LOG_DIR", "FLOW_SCRIPTS", "PROJECT_DIR", "TABLE_MACRO", "QUEUE_MACRO", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR", "FLOW_HOME",
            "DESIGN_CONFIG", "DESIGN_DIR", "SCRIPTS_DIR", "UTILS_DIR", "PLATFORM_DIR",
-           "NUM_CORES", "OPENROAD_ARGS", "OPENROAD_CMD", "YOSYS_FLAGS", "TIME_CMD", "GALLERY_REPORT"}
+           "NUM_CORES", "OPENROAD_ARGS", "OPENROAD_CMD", "YOSYS_FLAGS", "TIME_CMD", "GALLERY_REPORT",
+           "RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V"}
 
 
 def read_variables(vars_file):

@@ -154,8 +154,9 @@ route: grt
 # The stage also checks for the database that the script writes last.
 repair: route
 	$(STAGE) repair --output $(RESULTS)/5_route.odb -- sh -c \
-	  "rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
+	  "rm -f $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_swaps.txt $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
 	  LD_PRELOAD=$(JEMALLOC) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair run && \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl RUN_LOG_NAME_STEM=5_3_route_swap run && \
 	  test -f $(RESULTS)/5_3_fillcell.odb && $(ORFS) do-5_route do-5_route.sdc"
 
 final: repair

@@ -52,11 +52,19 @@ report_state "routed, before repair"
 if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
   source $::env(ROUTE_ECO_TCL)
   extract_routed $results/5_2_repair.spef
+  report_state "after repair"
+  orfs_write_db $results/5_2_repair.odb
 } else {
-  # The global router follows every master swap once it holds the routes, and
-  # without its incremental mode a swap stopped OpenROAD with a crash. Ending
-  # that mode would route the nets of every swapped cell again and take their
-  # detailed wires off (203 nets in run r18), so it is never ended.
+  # Threshold-voltage swaps
+  # Once the resizer runs, every master swap reaches the global router, which
+  # crashed outside its incremental mode and, inside it, took the detailed
+  # wires off the swapped cells' nets (203 and 195 nets in run r18). So this
+  # session only finds the swaps and writes them down, and route_swap.tcl
+  # makes them on the routed database in a session of its own.
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin 2 -repair_tns 100 -verbose
 
@@ -75,33 +83,25 @@ if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
       dict set drivers [$inst getName] $inst
     }
   }
-  set swapped 0
   foreach inst [dict values $drivers] {
     set fast [regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
     set master [[ord::get_db] findMaster $fast]
     if {$master ne "NULL" && $fast ne [[$inst getMaster] getName]} {
       $inst swapMaster $master
-      incr swapped
     }
   }
-  puts "Route repair: [dict size $drivers] drivers of nets over the slew limit, $swapped swapped to SLVT"
-}
-report_state "after repair"
+  puts "Route repair: [dict size $drivers] drivers of nets over the slew limit"
+  report_state "after repair, before the swaps are made on the routed database"
 
-# Every net with two or more pins must still have its wires.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
+  set swaps [open $results/5_2_repair_swaps.txt w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] ne $master} {
+      puts $swaps [list [$inst getName] $master]
+      incr count
+    }
   }
+  close $swaps
+  puts "Route repair: $count threshold-voltage swaps written"
 }
-if {$unrouted > 0} {
-  error "Route repair: $unrouted nets have no wires"
-}
-orfs_write_db $results/5_2_repair.odb
-
-# Filler cells
-filler_placement $::env(FILL_CELLS)
-check_placement
-orfs_write_db $results/5_3_fillcell.odb

@@ -35,6 +35,7 @@ MOVED = {
     "SCAN_RESTITCH_TCL": ["cts"],
     "ROUTE_REPAIR_TCL": ["repair"],
     "ROUTE_ECO_TCL": ["repair"],
+    "ROUTE_SWAP_TCL": ["repair"],
     "ROUTE_REPAIR_ROUTING": ["repair"],
     "CORNERS": ["floorplan"],
     "SLOW_LIB_FILES": ["floorplan"],

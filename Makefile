@@ -164,7 +164,8 @@ final: repair
 
 # Sign-off
 # The sign-off command judges the final layout in both modes at every corner,
-# and our own checks measure what it does not. The checks run beside the
+# and writes its figures to runs/signoff.csv; our own checks measure what it
+# does not. The checks run beside the
 # command, four at a time. Both run to the end, and the target fails if either
 # fails.
 .PHONY: signoff handoff
@@ -174,7 +175,7 @@ signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j4 --output-sync=target checks checks-cases FLOW_DIR=$(FLOW_DIR) \
 	  > $(CHECKS_WORK)/checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/gesso_abi.toml -D flow=$(FLOW_DIR) || status=1; \
+	signoff run signoff/gesso_abi.toml -D flow=$(FLOW_DIR) --record || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_WORK)/checks.log; \
 	exit $$status

@@ -6,7 +6,7 @@ Each run that decided something has a record beside this table. Slack is at the 
 SRAM Liberty (derated 10%) and are estimates where a macro path is involved. The layout pictures are drawn from each
 run's placed database by scripts/dump_layout.tcl and scripts/layout_picture.py.
 
-The RTL is frozen at commit 79ce41f, the RTL of runs r08 to r17. A later RTL change is recorded here with the report,
+The RTL is frozen at commit 79ce41f, the RTL of runs r08 to r18. A later RTL change is recorded here with the report,
 review finding or failing test that called for it.
 
 .. list-table::
@@ -193,7 +193,7 @@ review finding or failing test that called for it.
      - hold cells 5,711 after the tree (416.3 um2, 2.43%)
      - r15_first_signoff.rst
    * - r17
-     - detailed route (whole schedule, running)
+     - detailed route, stopped in its third pass at the end of a session
      - 3
      - r15b's placement settings with the pin and grid fixes
      - -2.0 / -2.5 after global route
@@ -202,3 +202,13 @@ review finding or failing test that called for it.
      - 35,815 / 4,857 after passes 0 and 1
      - hold cells 5,537 after the tree (403.6 um2, 2.35%)
      - r15_first_signoff.rst
+   * - r18
+     - r17's global route taken to GDS and through make signoff, with repair after the route
+     - 3
+     - as r17
+     - -40.7 / -2,173 routed, +2.0 / 0 after repair (flow constraints)
+     - -9.0 routed and after repair (flow constraints, seven endpoints)
+     - 0
+     - 8 after the router's 64 passes (4 h 32 min, 42.8 GB)
+     - 17,164 (sign-off)
+     - r18_route_repair.rst

@@ -210,5 +210,5 @@ review finding or failing test that called for it.
      - -9.0 routed and after repair (flow constraints, seven endpoints)
      - 0
      - 8 after the router's 64 passes (4 h 32 min, 42.8 GB)
-     - 17,164 (sign-off)
+     - 17,164 (sign-off); hold cells 5,678 (413.9 um2, 2.41%)
      - r18_route_repair.rst

@@ -144,7 +144,8 @@ Our own checks on the same layout: xprop, scan flush (16 chains), SLVT share (4.
 utilization (51.96%) pass, each damaged case fails as it should; clock_measure fails with 18 misses, all at SS and
 TT: insertion 400.3 (clk_core), 437.9 (clk_pkt) and 421.2 ps (clk_apb) at SS, skew 83.5 ps in clk_core and 107.6 to
 121.2 ps between clk_core and clk_pkt at SS (80.6 and 89.1 to 91.5 ps at TT); FF meets every target.
-The hold-cell count (checks/hold_cells.tcl) was still running when this record was written.
+Hold and delay cells (checks/hold_cells.tcl) pass at 2.41% of the standard-cell area: 5,678 cells and 413.9 um2, of
+them clock crossing 58, macro pins 2, scan 757 and other 4,861.
 
 Clock-tree trials
 -----------------

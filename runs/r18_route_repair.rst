@@ -145,7 +145,9 @@ utilization (51.96%) pass, each damaged case fails as it should; clock_measure f
 TT: insertion 400.3 (clk_core), 437.9 (clk_pkt) and 421.2 ps (clk_apb) at SS, skew 83.5 ps in clk_core and 107.6 to
 121.2 ps between clk_core and clk_pkt at SS (80.6 and 89.1 to 91.5 ps at TT); FF meets every target.
 Hold and delay cells (checks/hold_cells.tcl) pass at 2.41% of the standard-cell area: 5,678 cells and 413.9 um2, of
-them clock crossing 58, macro pins 2, scan 757 and other 4,861.
+them clock crossing 58, macro pins 2, scan 757 and other 4,861. Its damaged case, a delay cell before every second scan flop, came to
+only 8.97% on this layout and so passed where it must fail; that case is listed as a miss, and its damage has not
+been enlarged yet.
 
 Clock-tree trials
 -----------------

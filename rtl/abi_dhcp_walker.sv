@@ -28,6 +28,9 @@ module abi_dhcp_walker #(
   localparam int AREA_LOW = 26;
   localparam int POSITIONS = 128 - AREA_LOW;
   localparam int OUTSIDE = POSITIONS;
+  localparam int LAST = POSITIONS - 1;
+  localparam int TYPE_POSITIONS = POSITIONS - 2;
+  localparam int VALUE_POSITIONS = POSITIONS - 5;
   localparam logic [6:0] STOP = 7'd127;
   localparam int TAGGED_BYTE = 4;
   localparam logic [6:0] TAGGED_START = 7'(TAGGED_BYTE);
@@ -73,9 +76,12 @@ module abi_dhcp_walker #(
 
   logic [POSITIONS-1:0][6:0] next_start;
   logic [POSITIONS-1:0][1:0] kind_start;
-  logic [POSITIONS-1:0][6:0] capture_next;
-  logic [POSITIONS-1:0][1:0] capture_kind;
+  logic [LAST-1:0][6:0] capture_next;
+  logic        capture_last_stop;
+  logic [VALUE_POSITIONS-1:0][1:0] capture_kind;
+  logic [TYPE_POSITIONS-1:VALUE_POSITIONS] capture_type;
   logic [127:0][6:0] next_view;
+  logic [POSITIONS-1:0][1:0] kind_view;
   logic        table_clk;
   logic [2:0]  walk_cycles;
   logic        extract_first;
@@ -137,9 +143,9 @@ module abi_dhcp_walker #(
                          : (option_type == 8'd255 || option_end[8:7] != 2'd0) ? STOP
                          : option_end[6:0];
 
-    assign kind_start[p] = (p + 3 <= POSITIONS && option_type == 8'd53 && option_length == 8'd1) ? KIND_TYPE
-                         : (p + 6 <= POSITIONS && option_type == 8'd50 && option_length == 8'd4) ? KIND_REQUESTED
-                         : (p + 6 <= POSITIONS && option_type == 8'd51 && option_length == 8'd4) ? KIND_LEASE
+    assign kind_start[p] = (p < TYPE_POSITIONS && option_type == 8'd53 && option_length == 8'd1) ? KIND_TYPE
+                         : (p < VALUE_POSITIONS && option_type == 8'd50 && option_length == 8'd4) ? KIND_REQUESTED
+                         : (p < VALUE_POSITIONS && option_type == 8'd51 && option_length == 8'd4) ? KIND_LEASE
                          : KIND_NONE;
   end
 
@@ -151,16 +157,36 @@ module abi_dhcp_walker #(
     .clk_gated(table_clk)
   );
 
+  // Only bits that can change are captured. The last byte links to POSITIONS or STOP,
+  // and no option 50 or 51 fits in the last five bytes nor an option 53 in the last two.
+  // Synthesis ties a register with a constant next value to that constant, and as these
+  // have no reset, the netlist would differ from the RTL until the first third beat.
   always_ff @(posedge table_clk) begin
-    capture_next <= next_start;
-    capture_kind <= kind_start;
+    capture_next <= next_start[LAST-1:0];
+    capture_last_stop <= next_start[LAST] == STOP;
+    capture_kind <= kind_start[VALUE_POSITIONS-1:0];
+    for (int p = VALUE_POSITIONS; p < TYPE_POSITIONS; p++) begin
+      capture_type[p] <= kind_start[p] == KIND_TYPE;
+    end
   end
 
   for (genvar p = 0; p < 128; p++) begin : view
-    if (p < POSITIONS) begin : area
+    if (p < LAST) begin : area
       assign next_view[p] = capture_next[p];
+    end else if (p == LAST) begin : last
+      assign next_view[p] = capture_last_stop ? STOP : 7'(POSITIONS);
     end else begin : outside
       assign next_view[p] = STOP;
+    end
+  end
+
+  for (genvar p = 0; p < POSITIONS; p++) begin : kind
+    if (p < VALUE_POSITIONS) begin : any_option
+      assign kind_view[p] = capture_kind[p];
+    end else if (p < TYPE_POSITIONS) begin : type_option
+      assign kind_view[p] = capture_type[p] ? KIND_TYPE : KIND_NONE;
+    end else begin : no_option
+      assign kind_view[p] = KIND_NONE;
     end
   end
 
@@ -214,9 +240,9 @@ module abi_dhcp_walker #(
   // Kinds at both positions
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      type_start[p] = capture_kind[p] == KIND_TYPE;
-      requested_start[p] = capture_kind[p] == KIND_REQUESTED;
-      lease_start[p] = capture_kind[p] == KIND_LEASE;
+      type_start[p] = kind_view[p] == KIND_TYPE;
+      requested_start[p] = kind_view[p] == KIND_REQUESTED;
+      lease_start[p] = kind_view[p] == KIND_LEASE;
     end
   end
 

@@ -212,3 +212,13 @@ review finding or failing test that called for it.
      - 8 after the router's 64 passes (4 h 32 min, 42.8 GB)
      - 17,164 (sign-off); hold cells 5,678 (413.9 um2, 2.41%)
      - r18_route_repair.rst
+   * - r19
+     - bench and mutants on the new bench cases
+     - 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - r19_mutants.rst

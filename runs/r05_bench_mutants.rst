@@ -19,7 +19,7 @@ document; the checks are listed in the commit that added them. A run on a copy t
 The bench runs took 44 s together in this run with two placement runs on the machine, and 31 s at a load of about 7;
 the limit of 40 s is for an idle machine, which has not been measured yet.
 
-Survivors of the last run, each still open:
+Survivors of the last run, each still open at the time (run r19 answers them in its own record):
 
 .. list-table::
    :header-rows: 1

@@ -1310,10 +1310,10 @@ module gesso_abi_tb;
     settle(0);
     unused = send(abi_frames::ipv4_frame(9, 90, host_mac(9, 6), 32'h0a00_5a06, 32'h0a63_0001), REASON_NO_BINDING);
 
-    // Requested address as the second to fifth option walked
-    for (int i = 0; i < 4; i++) dhcp_request(9, 90, host_mac(9, 8 + i), 32'h0a00_5a08 + 32'(i), 32'h6666_0010 + 32'(i));
+    // Requested address as the second to sixth option walked
+    for (int i = 0; i < 5; i++) dhcp_request(9, 90, host_mac(9, 8 + i), 32'h0a00_5a08 + 32'(i), 32'h6666_0010 + 32'(i));
     settle(0);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       prefix.delete();
       for (int k = 0; k < i; k++) prefix = {prefix, 8'd12, 8'd1, 8'h61};
       unused = send(abi_frames::dhcp_frame(9, 90, host_mac(9, 8 + i), 0, DHCP_DECLINE, 32'h6666_0020 + 32'(i),
@@ -1321,9 +1321,19 @@ module gesso_abi_tb;
                     REASON_DHCP_CLIENT);
     end
     settle(0);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       unused = send(abi_frames::ipv4_frame(9, 90, host_mac(9, 8 + i), 32'h0a00_5a08 + 32'(i), 32'h0a63_0001),
                     REASON_NO_BINDING);
+
+    // Lease as the sixth option walked
+    prefix = {8'd12, 8'd1, 8'h61, 8'd12, 8'd1, 8'h62, 8'd12, 8'd1, 8'h63, 8'd12, 8'd1, 8'h64};
+    unused = send(abi_frames::dhcp_frame(9, 90, host_mac(9, 13), 0, DHCP_REQUEST, 32'h6666_0030, host_mac(9, 13), 0, 0, 1,
+                                         32'h0a00_5a0d), REASON_DHCP_CLIENT);
+    send_idle(10);
+    unused = send(abi_frames::dhcp_frame(SERVER_PORT, 90, SERVER_MAC, 1, DHCP_ACK, 32'h6666_0030, host_mac(9, 13), 0,
+                                         32'h0a00_5a0d, 0, 0, 1, 4000, 0, prefix), REASON_DHCP_SERVER_OK);
+    settle(0);
+    unused = send(abi_frames::ipv4_frame(9, 90, host_mac(9, 13), 32'h0a00_5a0d, 32'h0a63_0001), REASON_BOUND);
     checkpoint("dhcp options ahead of the type");
 
     // 46 concurrent exchanges: two hosts on each untrusted port, answered in reverse order
@@ -1784,6 +1794,344 @@ module gesso_abi_tb;
     checkpoint("learn against check");
   endtask
 
+  // Relocation
+
+  typedef struct {
+    logic [47:0] mac;
+    int port;
+    int vlan;
+  } host_t;
+
+  logic [31:0] relocation_xid = 32'hd700_0000;
+
+  // A host of its own port whose slot in way_a (and way_b) is the given index
+  function automatic host_t slot_host(int port, int vlan, int way_a, logic [8:0] index_a, int way_b = -1,
+                                      logic [8:0] index_b = 0);
+    host_t host;
+    host.port = port;
+    host.vlan = vlan;
+    host.mac = colliding_mac({8'h02, 8'h7e, random32()}, 12'(vlan), 5'(port), way_a, index_a, way_b, index_b);
+    return host;
+  endfunction
+
+  function automatic host_t random_host(int port, int vlan);
+    host_t host;
+    host.port = port;
+    host.vlan = vlan;
+    host.mac = {8'h02, 8'h7d, random32()};
+    return host;
+  endfunction
+
+  function automatic logic [8:0] slot_index(host_t host, int way);
+    return model.hash.index(host.mac, 12'(host.vlan), 5'(host.port), way);
+  endfunction
+
+  // Every slot of the hosts is free; a slot that two hosts share by design is counted once
+  function automatic bit slots_free(host_t hosts[$]);
+    logic [10:0] slots[$];
+    logic [10:0] slot;
+    foreach (hosts[h]) begin
+      for (int w = 0; w < WAYS; w++) begin
+        slot = {2'(w), slot_index(hosts[h], w)};
+        if (!(slot inside {slots})) slots.push_back(slot);
+      end
+    end
+    foreach (slots[i]) if (model.slot_owner(slots[i] >> 9, slots[i] & 11'h1ff) >= 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [31:0] relocation_address(int trial, int host, int address);
+    return {8'd10, 8'(160 + trial), 8'(host), 8'(address)};
+  endfunction
+
+  task automatic bind_address(host_t host, logic [31:0] address, logic [31:0] lease = 32'd86400);
+    relocation_xid++;
+    dhcp_request(host.port, host.vlan, host.mac, address, relocation_xid, 1, lease);
+  endtask
+
+  function automatic void release_address(host_t host, logic [31:0] address);
+    relocation_xid++;
+    void'(send(abi_frames::dhcp_frame(host.port, host.vlan, host.mac, 0, DHCP_RELEASE, relocation_xid, host.mac,
+                                      address), REASON_DHCP_CLIENT));
+  endfunction
+
+  function automatic void expect_bound(host_t host, logic [31:0] address);
+    void'(send(abi_frames::ipv4_frame(host.port, host.vlan, host.mac, address, 32'h0a63_0001), REASON_BOUND));
+  endfunction
+
+  // After the walk the model no longer knows where the moved bindings are, so the case retires every one of its
+  // bindings and the model's slots are exact again.
+  task automatic release_all(host_t hosts[$], logic [31:0] addresses[$]);
+    foreach (hosts[i]) release_address(hosts[i], addresses[i]);
+    settle(0);
+    model.positions_exact = 1;
+  endtask
+
+  // Stored fields of one slot
+  task automatic raw_read(int way, int index, output logic [31:0] key, output logic [47:0] mac,
+                          output logic [31:0] address, output logic [31:0] expiry);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    int polls;
+    reg_write(REG_TBL_CMD, {16'h0, 3'(way), 9'(index), 2'h0, 2'(TABLE_RAW_READ)});
+    polls = 0;
+    do begin
+      reg_read(REG_TBL_CMD, status);
+      polls++;
+    end while (status[31] && polls < 200);
+    reg_read(REG_TBL_KEY, key);
+    reg_read(REG_TBL_MAC_LO, low);
+    reg_read(REG_TBL_MAC_HI, high);
+    mac = {high[15:0], low};
+    reg_read(REG_TBL_ADDR0, address);
+    reg_read(REG_TBL_LEASE, expiry);
+  endtask
+
+  // Copies of one IPv4 binding among the host's slots; each copy's expiry must lie in the given range
+  task automatic count_copies(host_t host, logic [31:0] address, longint expiry_low, longint expiry_high,
+                              output int copies, input string where);
+    logic [31:0] key;
+    logic [47:0] mac;
+    logic [31:0] stored;
+    logic [31:0] expiry;
+    copies = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      raw_read(w, slot_index(host, w), key, mac, stored, expiry);
+      if (key[31] && key[24] == 0 && key[20:16] == 5'(host.port) && key[11:0] == 12'(host.vlan) && mac == host.mac
+          && stored == address) begin
+        copies++;
+        checks++;
+        if (longint'(expiry) < expiry_low || longint'(expiry) > expiry_high)
+          fail($sformatf("%s: copy in way %0d expires at %0d, expected %0d..%0d", where, w, expiry, expiry_low,
+                         expiry_high));
+      end
+    end
+  endtask
+
+  // An install whose occupants in ways 1 and 2 can move only to their own way 0
+  task automatic relocation_to_way_zero(int trial);
+    host_t key;
+    host_t occupants[WAYS];
+    host_t hosts[$];
+    logic [31:0] addresses[$];
+    int vlan;
+    bit usable;
+
+    vlan = 320 + trial;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      key = random_host(13, vlan);
+      for (int w = 0; w < WAYS; w++) occupants[w] = slot_host(14 + w, vlan, w, slot_index(key, w));
+      usable = slots_free({key, occupants[0], occupants[1], occupants[2]});
+      if (usable) break;
+    end
+    checks++;
+    if (!usable) fail("way 0 relocation setup: no key set gives distinct free slots");
+
+    // Occupant w sits in way w; occupants 1 and 2 keep their other upper way full and their way 0 free
+    bind_address(occupants[0], relocation_address(trial, 0, 1));
+    for (int w = 1; w < WAYS; w++) begin
+      for (int a = 0; a < WAYS; a++) bind_address(occupants[w], relocation_address(trial, w, a));
+      release_address(occupants[w], relocation_address(trial, w, 0));
+    end
+    settle(0);
+    checks++;
+    for (int w = 0; w < WAYS; w++)
+      if (model.slot_owner(w, slot_index(key, w)) < 0) fail($sformatf("way 0 relocation setup: way %0d is free", w));
+
+    bind_address(key, relocation_address(trial, 3, 1));
+    settle(0);
+    hosts = {occupants[0], occupants[1], occupants[1], occupants[2], occupants[2], key};
+    addresses = {relocation_address(trial, 0, 1), relocation_address(trial, 1, 1), relocation_address(trial, 1, 2),
+                 relocation_address(trial, 2, 1), relocation_address(trial, 2, 2), relocation_address(trial, 3, 1)};
+    foreach (hosts[i]) expect_bound(hosts[i], addresses[i]);
+    checkpoint($sformatf("relocation to way 0, trial %0d", trial));
+    release_all(hosts, addresses);
+  endtask
+
+  // Three occupants whose next slots lead round in a circle: X in way 0 moves on to P's slot, P to Y's and Y back
+  // to X's. Each also has an exit (Z, F and G), so a walk that draws again at a slot of its own path always ends in
+  // a free slot, while a walk that goes round the circle moves bindings into slots of other keys.
+  task automatic relocation_circle(int trial, output host_t hosts[$], output logic [31:0] addresses[$],
+                                   input bit install_key = 1);
+    host_t key;
+    host_t x;
+    host_t p;
+    host_t y;
+    host_t f;
+    host_t g;
+    host_t z;
+    logic [8:0] k[WAYS];
+    int vlan;
+    bit usable;
+
+    vlan = 340 + trial;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      key = random_host(13, vlan);
+      for (int w = 0; w < WAYS; w++) k[w] = slot_index(key, w);
+      x = slot_host(14, vlan, 0, k[0], 1, k[1]);
+      p = slot_host(15, vlan, 1, k[1], 2, k[2]);
+      y = slot_host(16, vlan, 2, k[2], 0, k[0]);
+      f = slot_host(17, vlan, 0, slot_index(p, 0));
+      g = slot_host(18, vlan, 1, slot_index(y, 1));
+      z = slot_host(19, vlan, 2, slot_index(x, 2));
+      usable = slots_free({key, x, p, y, f, g, z});
+      if (usable) break;
+    end
+    checks++;
+    if (!usable) fail("circle relocation setup: no key set gives distinct free slots");
+
+    // X, F, then P behind F, G behind a spare address, Y behind X and G, Z behind two spares
+    bind_address(x, relocation_address(trial, 1, 1));
+    bind_address(f, relocation_address(trial, 4, 1));
+    bind_address(p, relocation_address(trial, 2, 1));
+    bind_address(g, relocation_address(trial, 5, 0));
+    bind_address(g, relocation_address(trial, 5, 1));
+    bind_address(y, relocation_address(trial, 3, 1));
+    for (int a = 0; a < WAYS; a++) bind_address(z, relocation_address(trial, 6, a));
+    release_address(g, relocation_address(trial, 5, 0));
+    release_address(z, relocation_address(trial, 6, 0));
+    release_address(z, relocation_address(trial, 6, 1));
+    settle(0);
+    checks++;
+    if (model.slot_owner(0, k[0]) < 0 || model.slot_owner(1, k[1]) < 0 || model.slot_owner(2, k[2]) < 0
+        || model.slot_owner(2, slot_index(x, 2)) < 0 || model.slot_owner(0, slot_index(p, 0)) < 0
+        || model.slot_owner(1, slot_index(y, 1)) < 0)
+      fail("circle relocation setup: a planned slot is free");
+
+    hosts = {x, p, y, f, g, z, key};
+    addresses = {relocation_address(trial, 1, 1), relocation_address(trial, 2, 1), relocation_address(trial, 3, 1),
+                 relocation_address(trial, 4, 1), relocation_address(trial, 5, 1), relocation_address(trial, 6, 2),
+                 relocation_address(trial, 7, 1)};
+    if (install_key) begin
+      bind_address(key, relocation_address(trial, 7, 1));
+      settle(0);
+      foreach (hosts[i]) expect_bound(hosts[i], addresses[i]);
+      checkpoint($sformatf("circle relocation, trial %0d", trial));
+    end
+  endtask
+
+  // A key whose three slots are held by three hosts with an address in each of their own ways: every walk runs
+  // into its own path, fails and leaves every binding in place
+  task automatic relocation_dead_end();
+    host_t key;
+    host_t holders[WAYS];
+    logic [127:0] address;
+    logic [31:0] status;
+    expected_event_t record;
+    int vlan;
+    bit usable;
+
+    vlan = 360;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      key = random_host(20, vlan);
+      for (int w = 0; w < WAYS; w++) holders[w] = slot_host(14 + w, vlan, w, slot_index(key, w));
+      usable = slots_free({key, holders[0], holders[1], holders[2]});
+      if (usable) break;
+    end
+    checks++;
+    if (!usable) fail("dead-end relocation setup: no key set gives distinct free slots");
+    for (int w = 0; w < WAYS; w++)
+      for (int a = 0; a < WAYS; a++) bind_address(holders[w], relocation_address(20, w, a));
+    settle(0);
+
+    // Software install of an IPv6 binding, so that the event carries a full address and a lease
+    address = 128'h2001_0db8_5a5a_0000_0000_0000_0000_0000 | {random32(), random32(), random32()};
+    address[127:120] = 8'hfd;
+    table_command(TABLE_INSTALL, key.mac, 12'(vlan), 5'(key.port), 1, address, 32'd7200, 0, 0, status);
+    checks++;
+    if (!status[29] || status[30])
+      fail($sformatf("install into a dead end: TBL_CMD reads 0x%08h, expected fail set and hit clear", status));
+    record = model.event_record(EVENT_LEARN_FAIL, key.mac, 12'(vlan), 5'(key.port), 1, address);
+    record.a_mask[111:80] = '1;
+    record.a[111:80] = 32'd7200;
+    record.a_mask[5] = 1;
+    record.what = "dead-end learn fail";
+    model.push_event(record);
+    model.count(COUNT_LEARN_FAIL);
+    void'(send(abi_frames::ipv6_frame(key.port, vlan, key.mac, address, 128'h1), REASON_NO_BINDING));
+    for (int w = 0; w < WAYS; w++)
+      for (int a = 0; a < WAYS; a++) expect_bound(holders[w], relocation_address(20, w, a));
+    checkpoint("dead-end relocation");
+    for (int w = 0; w < WAYS; w++)
+      for (int a = 0; a < WAYS; a++) release_address(holders[w], relocation_address(20, w, a));
+    settle(0);
+  endtask
+
+  // A release and two renewals whose learn requests queue behind a walk of two moves or more. A header of the new
+  // key accepted 8 clk_pkt cycles or more after its ACK would see the binding without relocation, so NO_BINDING for
+  // the header right behind the three requests shows that the walk still runs after they were decided.
+  task automatic relocation_with_requests();
+    host_t hosts[$];
+    logic [31:0] addresses[$];
+    host_t key;
+    int tags[$];
+    int copies;
+    int entry;
+    logic [31:0] xids[3];
+
+    relocation_circle(8, hosts, addresses, 0);
+    key = hosts[6];
+    relocation_xid++;
+    void'(send(abi_frames::dhcp_frame(key.port, key.vlan, key.mac, 0, DHCP_REQUEST, relocation_xid, key.mac, 0, 0, 1,
+                                      addresses[6]), REASON_DHCP_CLIENT));
+    for (int i = 1; i <= 2; i++) begin
+      xids[i] = ++relocation_xid;
+      void'(send(abi_frames::dhcp_frame(hosts[i].port, hosts[i].vlan, hosts[i].mac, 0, DHCP_REQUEST, xids[i],
+                                        hosts[i].mac, addresses[i]), REASON_DHCP_CLIENT));
+    end
+    settle(0);
+
+    // ACK of the new key, then the release of X and the renewals of P and Y in the next three cycles
+    void'(send(abi_frames::dhcp_frame(SERVER_PORT, key.vlan, SERVER_MAC, 1, DHCP_ACK, relocation_xid - 2, key.mac, 0,
+                                      addresses[6], 0, 0, 1, 86400), REASON_DHCP_SERVER_OK));
+    release_address(hosts[0], addresses[0]);
+    for (int i = 1; i <= 2; i++)
+      void'(send(abi_frames::dhcp_frame(SERVER_PORT, hosts[i].vlan, SERVER_MAC, 1, DHCP_ACK, xids[i], hosts[i].mac,
+                                        addresses[i], addresses[i], 0, 0, 1, 600), REASON_DHCP_SERVER_OK));
+    tags.push_back(send(abi_frames::ipv4_frame(key.port, key.vlan, key.mac, addresses[6], 32'h0a63_0001)));
+    drain();
+    checks++;
+    if (observed_reason[tags[0]] != REASON_NO_BINDING)
+      fail($sformatf("walk not shown in progress: the new key's header behind the requests got %s",
+                     reason_name(observed_reason[tags[0]])));
+    settle(0);
+
+    // No copy of X is left, and every copy of P and Y carries the renewed lease
+    count_copies(hosts[0], addresses[0], 0, 0, copies, "released binding");
+    checks++;
+    if (copies != 0) fail($sformatf("%0d copies of the binding released during the walk remain", copies));
+    for (int i = 1; i <= 2; i++) begin
+      entry = -1;
+      foreach (model.entries[e])
+        if (!model.entries[e].retired && model.key_equal(model.entries[e], hosts[i].mac, 12'(hosts[i].vlan),
+                                                         5'(hosts[i].port))) entry = e;
+      count_copies(hosts[i], addresses[i], model.entries[entry].expiry_low, model.entries[entry].expiry_high, copies,
+                   "binding renewed during the walk");
+      checks++;
+      if (copies == 0) fail("a binding renewed during the walk has no copy");
+    end
+    void'(send(abi_frames::ipv4_frame(hosts[0].port, hosts[0].vlan, hosts[0].mac, addresses[0], 32'h0a63_0001),
+               REASON_NO_BINDING));
+    for (int i = 1; i < 7; i++) expect_bound(hosts[i], addresses[i]);
+    checkpoint("requests during a walk");
+    hosts.delete(0);
+    addresses.delete(0);
+    release_all(hosts, addresses);
+  endtask
+
+  task automatic relocation_cases();
+    host_t hosts[$];
+    logic [31:0] addresses[$];
+    for (int trial = 0; trial < 3; trial++) relocation_to_way_zero(trial);
+    for (int trial = 0; trial < 4; trial++) begin
+      relocation_circle(trial, hosts, addresses);
+      release_all(hosts, addresses);
+    end
+    relocation_dead_end();
+    relocation_with_requests();
+  endtask
+
   // Rate limiter
 
   task automatic test_rate();
@@ -1901,6 +2249,7 @@ module gesso_abi_tb;
     // Keys: 0 the new one, 1 and 2 in ways 0 and 1, 3 in way 2, 4 and 5 in the way 0 and way 1 slots of key 3.
     set_rate(CLASS_LIMIT_DHCP, 0, 0);
     set_event_mask(16'h01fe & ~(16'h1 << EVENT_INSTALL));
+    relocation_cases();
     for (int attempt = 0; attempt < 16; attempt++) begin
       keys[0] = {8'h02, 8'hc0, random32()};
       for (int w = 0; w < WAYS; w++) key_index[w] = model.hash.index(keys[0], 111, 5'd11, w);

@@ -66,6 +66,9 @@ check-xprop-case:
 check-scan-flush-case:
 	$(call expect_failure,$(PYTHON) checks/scan_flush/run.py --netlist '$(SCAN_NETLIST)' \
 	  --work $(CHECKS_WORK)/scan_flush_case --damage tests/cases/checks/scan_flush_damage.txt,scan_flush_case)
+	$(call expect_failure,$(PYTHON) checks/scan_flush/run.py --netlist '$(SCAN_NETLIST)' \
+	  --work $(CHECKS_WORK)/scan_flush_lost_bit --damage tests/cases/checks/scan_flush_lost_bit.txt,scan_flush_lost_bit)
+	@grep -q '^chain 3: shift length fails' $(CHECKS_WORK)/scan_flush_lost_bit.log
 
 check-clocks-case:
 	$(call expect_failure,CLOCK_ODB='$(CLOCK_ODB)' CLOCK_SPEF='$(CLOCK_SPEF)' CLOCK_SDC_DIR=constraints \

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and again later
 from the requirements and the plan alone. Each finding below is a concrete failing case worked through the plan, with
 its severity, the fix now in the specification, and the test or run that covers it. Findings R1 to R11 come from the
-first review and N1 to N5 from the second.
+first review and N1 to N5 from the second. Finding S1 comes from the scan chains of run r18.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,9 @@ first review and N1 to N5 from the second.
      - high
      - Retire and renew act on every way that holds the binding, and each move rechecks its source and destination
        with forwarding before it writes.
-     - Bench run ``capacity`` (release and renewal during relocations)
+     - Bench runs ``capacity`` (release and renewal during relocations) and ``rate`` (a release and two renewals
+       queued behind a walk of two or more moves, the walk shown still running by a header of the new key; no copy of
+       the released binding is left and every copy carries the renewed lease)
    * - N3
      - rst_core_n's clk_pkt synchronizer asserts asynchronously into clk_pkt logic that keeps running, so some of its
        flops may see the reset a cycle later than others and a header can get two verdicts or none.
@@ -109,13 +111,27 @@ first review and N1 to N5 from the second.
      - medium
      - Every event is two records written together: key, lease and address bits 127:120 in the first, address bits
        119:0 in the second; an event that does not fit whole is counted.
-     - Bench runs ``capacity`` and ``events``; model tests
+     - Bench runs ``rate`` (a software IPv6 install whose walk runs into its own path and fails: TBL_CMD reports
+       fail, the LEARN_FAIL event carries key, lease and the whole address, and every binding stays), ``capacity``
+       and ``events``; model tests
    * - N5
      - A NAK carries no address, so a retire by yiaddr finds nothing and a retire by key drops the host's other
        bindings.
      - medium
      - The transaction records the requested address (option 50, else ciaddr), and a NAK retires exactly that one.
      - Bench run ``dhcp`` (NAK with a second binding under the same key)
+   * - S1
+     - In shift every clock pulses together. The clock-leaf stitch ran rising-edge flops, then a piece of falling-edge
+       flops, then rising-edge flops again, so the first falling-edge flop took on the falling edge the bit that its
+       rising-edge neighbour had taken on the same pulse. The two always held the same value, and chains 0 to 2 and
+       15 of run r18 shifted 1,633 cycles for 1,634 flops and 250 for 251. The flush check modelled that behaviour
+       and passed.
+     - high
+     - A DLLx1 lockup latch on the leaf of the first falling-edge flop of each piece holds the old bit while the
+       clock is high (four latches). Where the placement stitch changes clock behind a rising-edge flop, its latch is
+       a DLLx1 as well.
+     - checks/scan_flush, which measures each chain's shift length against its flop count, and its damaged case (a
+       falling-edge flop right behind a rising-edge one in chain 3)
 
 Status
 ------
@@ -131,7 +147,11 @@ answers the four findings that needed a layout:
 - R11: the shift SDC has no hold relaxation on the capture registers, and their D pins pass hold at all three
   corners.
 
-Two covering tests are weaker than their findings. For N2, the capacity run sends a RELEASE and a renewal while
-relocations run, but nothing shows that a walk was in progress at that moment, and a unit-level mutant that removes a
-move's source recheck was not caught. For N4, the layout of a LEARN_FAIL event with a full IPv6 address is checked by
-the model tests and by the bench's event checks, but the bench reaches a failed relocation only indirectly.
+S1 is covered on a copy of run r18's clock-tree database stitched again with the fix, where every chain shifts one
+cycle per flop. No run of the whole flow has used the fix yet.
+
+One covering test is weaker than its finding. For N2, the rate run now shows that a walk is still in progress while
+a release and two renewals wait behind it, and that no stale copy survives. A move's source recheck still has no test
+that fails without it: the learn engine runs one operation at a time, so the only write that can land during a walk
+is an ECC retire from the check path, and no case drives one yet (run r19). N4 is reached directly by the rate run's
+failed IPv6 install.

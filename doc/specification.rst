@@ -381,10 +381,14 @@ paths) must stay under 10% of the standard-cell area, and the final run lists th
 Scan uses SDFH flops (inverting output only, so chains invert) and SDFL for the negative-edge macro registers, in 16
 chains. The chains are stitched by placement first (with a DLLx1 lockup latch wherever a chain changes domain), and
 again by clock leaf once the tree is built, so that neighbours in a chain share a leaf and their shift paths need no
-hold delay (run r14). In that second stitch each clock has chains of its own, so no chain changes domain and no
-lockup latch is left: clk_core has 14 chains of about 1,634 flops, clk_pkt and clk_apb one each. In function the
-scan inputs' setup checks stay, and a latch between domains added its transparent phase to the path behind it. No
-chain starts or ends on a falling-edge flop, whose half cycle does not reach the scan ports across the core.
+hold delay (run r14). In that second stitch each clock has chains of its own, so no chain changes domain: clk_core
+has 14 chains of about 1,634 flops, clk_pkt and clk_apb one each. In function the scan inputs' setup checks stay, and
+a latch between domains added its transparent phase to the path behind it. No chain starts or ends on a falling-edge
+flop, whose half cycle does not reach the scan ports across the core. The falling-edge flops of a clock sit in the
+middle of its first chains, and each such piece follows a DLLx1 lockup latch on the leaf of its first flop. Every
+clock pulses together in shift, so without the latch that flop would take, on the same pulse, the bit that its
+rising-edge neighbour has just taken, and the chain would lose a bit. A chain must shift exactly one cycle per scan
+flop, and lockup latches count for none.
 Synchronizer stages are kept out of the chains. Clock gates are ICGx1 with SE on scan_en.
 
 Resets

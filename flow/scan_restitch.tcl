@@ -11,9 +11,8 @@
 #
 # What stays from the first stitch: each chain's scan_in net, as far as the
 # port's input buffer leaves it. Each scan_out port gets a buffer of its own on
-# the new last flop's QN. The chains below change no clock; should one
-# do so, a lockup latch is made there, opening on the edge opposite to the
-# capturing flop's. It goes beside the flop that launches into it, on that
+# the new last flop's QN. The chains below change no clock; should one do so, a
+# lockup latch is made there, beside the flop that launches into it and on that
 # flop's leaf net: placed half-way to the next flop, as at placement, it drew
 # the leaf's wire out and made clk_pkt's latest pin 60 ps later (skew 109.4 ps
 # at SS, against 49.0 ps in run r12).
@@ -239,9 +238,11 @@ if {[llength $order] != $total} {
 # into clk_apb under its maximum delay, -167.4 ps into clk_pkt.
 # A chain also neither starts nor ends on a falling-edge flop: the scan ports'
 # budgets count from the rising edge, and half a cycle did not reach across the
-# core (-155.7 ps from scan_in[1], -336.1 ps to scan_out[0]). The falling-edge
-# flops of a clock go, in pieces of at most half a chain, into the middle of
-# that clock's first chains.
+# core (-155.7 ps from scan_in[1], -336.1 ps to scan_out[0]). At the head, such a
+# flop would also take scan_in's bit on the pulse that drives it, one shift
+# cycle early. The falling-edge flops of a clock go, in pieces of at most half a
+# chain, into the middle of that clock's first chains, each piece behind a
+# lockup latch (below).
 set chain_counts [dict create clk_core [expr {$chains - 2}] clk_pkt 1 clk_apb 1]
 set parts {}
 foreach clock {clk_core clk_pkt clk_apb} {
@@ -274,7 +275,13 @@ if {[llength $parts] != $chains} {
 }
 
 # Stitch
-set latch_masters {H DLLx1_ASAP7_75t_L L DHLx1_ASAP7_75t_L}
+# Every clock pulses together in shift, so a falling-edge flop right behind a
+# rising-edge flop would take, on the same pulse, the bit that flop has just
+# taken, and the chain would shift one bit short (run r18). A DLLx1 before it
+# holds the old bit while the clock is high. It sits on the falling-edge flop's
+# own leaf, so that it opens on exactly the edge at which that flop captures
+# and its clock-to-output delay is the hold margin. A DHLx1 goes only between
+# two falling-edge flops of different clocks.
 set latch_count 0
 set same_leaf 0
 set report [open $::env(REPORTS_DIR)/scan_chains_cts.txt w]
@@ -285,12 +292,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lassign $flop inst x y clock edge
     if {$previous ne ""} {
       lassign $previous previous_inst previous_x previous_y previous_clock previous_edge
+      set beside ""
       if {$previous_clock ne $clock} {
-        set latch [odb::dbInst_create $block [$db findMaster [dict get $latch_masters $edge]] \
-          "scan_lockup_${chain}_$latch_count"]
-        $latch setLocation $previous_x $previous_y
+        set beside $previous_inst
+      } elseif {$previous_edge eq "H" && $edge eq "L"} {
+        set beside $inst
+      }
+      if {$beside ne ""} {
+        set master [expr {$previous_edge eq "L" && $edge eq "L" ? "DHLx1_ASAP7_75t_L" : "DLLx1_ASAP7_75t_L"}]
+        set latch [odb::dbInst_create $block [$db findMaster $master] "scan_lockup_${chain}_$latch_count"]
+        $latch setLocation {*}[$beside getLocation]
         $latch setPlacementStatus PLACED
-        [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+        [$latch findITerm CLK] connect [[$beside findITerm CLK] getNet]
         [$latch findITerm D] connect $net
         set net [odb::dbNet_create $block "scan_lockup_${chain}_${latch_count}_q"]
         [$latch findITerm Q] connect $net

@@ -46,7 +46,6 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set chains [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
 set clock_order {clk_core clk_pkt clk_apb}
-set latch_masters {H DLLx1_ASAP7_75t_L L DHLx1_ASAP7_75t_L}
 
 set total [llength $flops]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -74,8 +73,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Stitch
   # A lockup latch on the launching clock sits wherever the chain changes clock.
-  # It opens on the edge opposite to the capturing flop's, so that flop takes
-  # the data half a cycle after the latch passes it.
+  # Every clock pulses together in shift, so behind a rising-edge flop it is a
+  # DLLx1, which holds the old bit while the clock is high. A DHLx1 there let a
+  # falling-edge flop of the next clock take the new bit on the same pulse, and
+  # the chain lost a bit. A DHLx1 goes only between two falling-edge flops.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
@@ -87,8 +88,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lassign $flop inst x y clock edge
     if {$previous ne "" && [lindex $previous 3] ne $clock} {
       lassign $previous previous_inst previous_x previous_y previous_clock previous_edge
-      set latch [odb::dbInst_create $block [$db findMaster [dict get $latch_masters $edge]] \
-        "scan_lockup_${chain}_$latch_count"]
+      set master [expr {$previous_edge eq "L" && $edge eq "L" ? "DHLx1_ASAP7_75t_L" : "DLLx1_ASAP7_75t_L"}]
+      set latch [odb::dbInst_create $block [$db findMaster $master] "scan_lockup_${chain}_$latch_count"]
       $latch setLocation [expr {($x + $previous_x) / 2}] [expr {($y + $previous_y) / 2}]
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]

@@ -54,6 +54,10 @@ names = ["hdr_data[0]", "hdr_data[1]", "hdr_data[2]", "hdr_data[3]", "hdr_data[4
   "hdr_data[42]", "hdr_data[43]", "hdr_data[44]", "hdr_data[45]", "hdr_data[46]", "hdr_data[47]"]
 reason = "bytes 0 to 5 of a frame are its destination MAC, which no check reads"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches before each falling-edge piece of a scan chain; they hold only shift data"
 
 [[allow]]
 what = "constant_output"

@@ -34,23 +34,40 @@ def fail(reason, figure=0):
     sys.exit(1)
 
 
-# Damage for the bad-input case: a flop of a chain gets its scan enable tied low
+# Damage for the bad-input cases
+# scan_enable_low: a flop of a chain gets its scan enable tied low.
+# falling_edge: a rising-edge flop right behind another one becomes a falling-edge
+# flop, with no latch between, so the chain loses a bit while every flop still
+# passes the pattern on.
 def damage(text, chains, path):
     with open(path) as handle:
         for line in handle:
             words = line.split("#")[0].split()
             if not words:
                 continue
-            if words[0] != "scan_enable_low" or len(words) != 3:
+            if words[0] not in ("scan_enable_low", "falling_edge") or len(words) != 3:
                 fail(f"{path}: cannot read {line.strip()!r}")
             chain, position = int(words[1]), int(words[2])
-            flops = [name for kind, name, _ in chains[chain].elements if kind in ("H", "L")]
-            name = flops[position - 1]
-            pattern = re.compile(r"(\s\\?" + re.escape(name) + r"\s*\((?:[^;])*?\.SE\()[^)]*(\))", re.DOTALL)
-            text, count = pattern.subn(r"\g<1>1'b0\2", text, count=1)
+            elements = chains[chain].elements
+            flops = [j for j, (kind, _, _) in enumerate(elements) if kind in ("H", "L")]
+            if not 1 <= position <= len(flops):
+                fail(f"damage: chain {chain} has no flop number {position}")
+            index = flops[position - 1]
+            name = elements[index][1]
+            if words[0] == "scan_enable_low":
+                pattern = re.compile(r"(\s\\?" + re.escape(name) + r"\s*\((?:[^;])*?\.SE\()[^)]*(\))", re.DOTALL)
+                text, count = pattern.subn(r"\g<1>1'b0\2", text, count=1)
+                what = "has SE tied low"
+            else:
+                if index == 0 or elements[index][0] != "H" or elements[index - 1][0] != "H":
+                    fail(f"damage: flop number {position} of chain {chain} does not follow a rising-edge flop")
+                pattern = re.compile(r"^(\s*)SDFH(x\d+_ASAP7_75t_\w+\s+\\?" + re.escape(name) + r"[\s(])",
+                                     re.MULTILINE)
+                text, count = pattern.subn(r"\1SDFL\2", text, count=1)
+                what = "becomes a falling-edge flop"
             if count != 1:
                 fail(f"damage: instance {name} not found in the netlist text")
-            print(f"damage: scan flop {name}, number {position} of chain {chain}, has SE tied low")
+            print(f"damage: scan flop {name}, number {position} of chain {chain}, {what}")
     return text
 
 
@@ -83,11 +100,23 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     # Chains
+    # A damaged netlist is traced again, so that the expected bits follow the
+    # damage and only the shift length can catch an edge change.
+    with open(args.netlist) as handle:
+        text = handle.read()
+    source = args.netlist
     try:
-        design = netlist.read(args.netlist)
+        design = netlist.read(source)
         chains, scan_flops = chain_trace.trace(design)
+        if args.damage:
+            text = damage(text, chains, args.damage)
+            source = os.path.join(args.work, "damaged.v")
+            with open(source, "w") as handle:
+                handle.write(text)
+            design = netlist.read(source)
+            chains, scan_flops = chain_trace.trace(design)
     except (netlist.NetlistError, chain_trace.TraceError, ValueError) as error:
-        fail(f"{args.netlist}: {error}", 16)
+        fail(f"{source}: {error}", 16)
     chained = sum(chain.flops for chain in chains)
     print(f"netlist: {args.netlist}, {len(design.instances)} instances, {scan_flops} scan flops")
     if chained != scan_flops:
@@ -118,8 +147,6 @@ def main():
                 words[cycle][2] |= 1 << chain.index
         if latency is None:
             fail(f"chain {chain.index} never delivers a bit in {total} cycles")
-        print(f"chain {chain.index:2d}: {chain.flops} flops, {chain.latches} lockup latches, "
-              f"{'inverting' if chain.parity else 'not inverting'}, {latency} shift cycles")
     stimulus = os.path.join(args.work, "stimulus.mem")
     with open(stimulus, "w") as handle:
         for scan_in, expected, care in words:
@@ -129,10 +156,6 @@ def main():
     # Netlist on the kit's RVT models
     # The kit has Verilog models of its RVT cells only, so LVT and SLVT cells, which
     # have the same function, are renamed to their RVT twins in our copy.
-    with open(args.netlist) as handle:
-        text = handle.read()
-    if args.damage:
-        text = damage(text, chains, args.damage)
     text = CELL_LINE.sub(r"\1\2_ASAP7_75t_R\3", text)
     simulated = os.path.join(args.work, "gesso_abi.v")
     with open(simulated, "w") as handle:
@@ -150,6 +173,9 @@ def main():
 
     # Compile and shift
     binary = os.path.join(args.work, "scan.vvp")
+    outputs = os.path.join(args.work, "scan_out.txt")
+    if os.path.exists(outputs):
+        os.remove(outputs)
     command = ["iverilog", "-g2012", "-s", "scan_tb", "-o", binary, os.path.join(HERE, "scan_tb.sv"),
                simulated, own_cells] + macro_models + models
     result = subprocess.run(command, capture_output=True, text=True)
@@ -157,8 +183,8 @@ def main():
         print((result.stdout + result.stderr)[-3000:])
         fail("iverilog could not compile the netlist")
     try:
-        result = subprocess.run(["vvp", "-n", binary, f"+stimulus={stimulus}"], capture_output=True,
-                                text=True, timeout=args.timeout)
+        result = subprocess.run(["vvp", "-n", binary, f"+stimulus={stimulus}", f"+response={outputs}"],
+                                capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         fail(f"simulation did not end within {args.timeout} s")
     with open(os.path.join(args.work, "scan.log"), "w") as handle:
@@ -190,9 +216,42 @@ def main():
     if not ended or reported != set(range(len(chains))):
         fail("the simulation did not report every chain", len(chains))
 
+    # Shift length
+    # A chain must shift exactly one cycle per scan flop (SDFH or SDFL). A lockup
+    # latch counts for none: it is open for half of every cycle and hands its bit
+    # on within the cycle. The length is measured, not taken from the chain
+    # model: it is the one delay, with or without inversion, at which the
+    # pattern driven at scan_in comes back whole at scan_out.
+    if not os.path.isfile(outputs):
+        fail(f"the simulation wrote no {outputs}")
+    with open(outputs) as handle:
+        samples = [line.strip() for line in handle if line.strip()]
+    if len(samples) != total or any(len(sample) != len(chains) for sample in samples):
+        fail(f"{outputs} holds {len(samples)} cycles, not {total} of {len(chains)} bits")
+    patterns = ["".join(str(bit ^ inverted) for bit in bits[:2 * half]) for inverted in (0, 1)]
+    for chain in chains:
+        column = "".join(sample[len(chains) - 1 - chain.index] for sample in samples)
+        found = [length for length in range(1, total - 2 * half + 1)
+                 if column[length:length + 2 * half] in patterns]
+        status = ""
+        if not found:
+            status = f"the pattern never came back in {total} cycles"
+        elif len(found) > 1:
+            status = f"the pattern came back after {', '.join(map(str, found))} cycles, length undecided"
+        elif found[0] != chain.flops:
+            status = f"{chain.flops} flops but {found[0]} shift cycles"
+        print(f"chain {chain.index:2d}: {chain.flops} flops, {chain.latches} lockup latches, "
+              f"{'inverting' if chain.parity else 'not inverting'}, "
+              f"{found[0] if len(found) == 1 else '?'} shift cycles")
+        if status:
+            print(f"chain {chain.index}: shift length fails, {status}")
+            if chain.index not in failing:
+                failing.append(chain.index)
+
     verdict = "FAIL" if failing else "PASS"
     if not failing:
-        print(f"every chain returned the pattern and its complement ({2 * half} bits each)")
+        print(f"every chain returned the pattern and its complement ({2 * half} bits each), "
+              f"shifting one cycle per flop")
     print(f"CHECK {CHECK} {verdict} {len(failing)} failing_chains")
     sys.exit(1 if failing else 0)
 

@@ -55,6 +55,8 @@ module scan_tb;
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
   string stimulus;
+  string response;
+  int response_file;
 
   initial begin
     for (int i = 0; i < MAX_CYCLES; i++) begin
@@ -65,6 +67,17 @@ module scan_tb;
       $finish;
     end
     $readmemh(stimulus, cycles);
+
+    // scan_out of every cycle, as sampled, for the shift length
+    if (!$value$plusargs("response=%s", response)) begin
+      $display("SCAN error no +response file");
+      $finish;
+    end
+    response_file = $fopen(response, "w");
+    if (response_file == 0) begin
+      $display("SCAN error cannot write %s", response);
+      $finish;
+    end
     for (int i = 0; i < CHAINS; i++) begin
       compared[i] = 0;
       mismatches[i] = 0;
@@ -76,6 +89,7 @@ module scan_tb;
       #1;
       scan_in = cycles[cycle][47:32];
       #7500;
+      $fdisplay(response_file, "%b", scan_out);
       for (int i = 0; i < CHAINS; i++) begin
         if (cycles[cycle][i]) begin
           compared[i]++;
@@ -93,6 +107,7 @@ module scan_tb;
       $display("SCAN chain %0d compared %0d mismatches %0d first %0d", i, compared[i], mismatches[i],
                first_mismatch[i]);
     end
+    $fclose(response_file);
     $display("SCAN end");
     $finish;
   end

@@ -183,14 +183,127 @@ signoff: final
 # Hand-off views
 # Each corner's timing model is written in a session of its own, because with
 # several corners loaded the fast model takes the slow clock-to-output delays.
+# The models and the insertion table read the constraints without
+# set_driving_cell, which write_timing_model would count into every arc, and
+# the models also without set_load, which it would add to every load of its
+# tables.
 HANDOFF_DIR = build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+HANDOFF_JOBS ?= 3
+HANDOFF_OPENROAD = openroad -no_splash -no_init -threads 1 -exit
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_DIR)/gesso_abi_$(mode)_$(corner).lib))
+# The insertion table takes six sessions in a row, so it is started first.
+HANDOFF_VIEWS = $(HANDOFF_DIR)/gesso_abi.spef $(HANDOFF_DIR)/gesso_abi.insertion.txt $(HANDOFF_MODELS) \
+  $(HANDOFF_DIR)/gesso_abi.lef $(HANDOFF_DIR)/gesso_abi.gds $(HANDOFF_DIR)/gesso_abi.v \
+  $(HANDOFF_DIR)/gesso_abi.scan_chains.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/gesso_abi.$(mode).sdc)
+HANDOFF_MODEL_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/model/gesso_abi.$(mode).sdc)
+
+.PHONY: handoff-views handoff-check handoff-check-lef handoff-check-liberty
+.PHONY: handoff-check-case handoff-check-lef-case handoff-check-liberty-case
 
 handoff: final
-	mkdir -p $(HANDOFF_DIR)
-	for corner in SS TT FF LEF; do \
-	  VIEWS_RESULTS=$(RESULTS) VIEWS_DIR=$(abspath $(HANDOFF_DIR)) VIEWS_CORNER=$$corner \
-	  VIEWS_SDC=constraints/gesso_abi.func.sdc $(OPENROAD) scripts/write_views.tcl \
-	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -5 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF_DIR)/
-	cp constraints/gesso_abi.func.sdc constraints/gesso_abi.shift.sdc $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory handoff-views
+
+# Every view is made again, so that none is left from an earlier layout.
+handoff-views:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(HANDOFF_VIEWS)
+
+# A session's log stays in the work folder, and only its tail is shown when it fails.
+define handoff_session
+	$(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(2).log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/gesso_abi.gds: $(HANDOFF_RESULTS)/6_final.gds
+	cp $< $@
+
+$(HANDOFF_DIR)/gesso_abi.v: $(HANDOFF_RESULTS)/6_final.v
+	cp $< $@
+
+$(HANDOFF_DIR)/gesso_abi.%.sdc: constraints/gesso_abi.%.sdc
+	cp $< $@
+
+$(HANDOFF_DIR)/gesso_abi.scan_chains.txt: $(HANDOFF_RESULTS)/6_final.v
+	python3 scripts/write_scan_chains.py --netlist $< --output $@
+
+$(HANDOFF_WORK)/model/gesso_abi.%.sdc: constraints/gesso_abi.%.sdc
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $< > $@
+	! grep -n 'set_driving_cell\|set_load' $@
+
+$(HANDOFF_WORK)/reference/gesso_abi.%.sdc: constraints/gesso_abi.%.sdc
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell /d' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+$(HANDOFF_DIR)/gesso_abi.lef: $(HANDOFF_RESULTS)/6_final.odb
+	$(call handoff_session,VIEWS_KIND=lef VIEWS_ODB=$< VIEWS_OUTPUT=$@ \
+	  $(HANDOFF_OPENROAD) scripts/write_views.tcl,lef)
+
+$(HANDOFF_DIR)/gesso_abi.spef: $(HANDOFF_RESULTS)/6_final.odb
+	$(call handoff_session,VIEWS_KIND=spef VIEWS_ODB=$< VIEWS_OUTPUT=$@ \
+	  $(HANDOFF_OPENROAD) scripts/write_views.tcl,spef)
+
+define handoff_model
+$(HANDOFF_DIR)/gesso_abi_$(1)_$(2).lib: $(HANDOFF_DIR)/gesso_abi.spef $(HANDOFF_WORK)/model/gesso_abi.$(1).sdc
+	$$(call handoff_session,VIEWS_KIND=model VIEWS_ODB=$(HANDOFF_RESULTS)/6_final.odb VIEWS_CORNER=$(2) \
+	  VIEWS_SDC=$(HANDOFF_WORK)/model/gesso_abi.$(1).sdc VIEWS_SPEF=$(HANDOFF_DIR)/gesso_abi.spef \
+	  VIEWS_LIBRARY=gesso_abi_$(1)_$(2) VIEWS_OUTPUT=$$@ $(HANDOFF_OPENROAD) scripts/write_views.tcl,model_$(1)_$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_model,$(mode),$(corner)))))
+
+# The clock check fails on this layout's insertion delays, so its verdict is
+# not the target's. The table is written only when every session measured
+# every clock.
+$(HANDOFF_DIR)/gesso_abi.insertion.txt: $(HANDOFF_DIR)/gesso_abi.spef $(HANDOFF_MODEL_SDC)
+	-CLOCK_ODB=$(HANDOFF_RESULTS)/6_final.odb CLOCK_SPEF=$(HANDOFF_DIR)/gesso_abi.spef \
+	  CLOCK_SDC_DIR=$(HANDOFF_WORK)/model CLOCK_CORNERS='$(HANDOFF_CORNERS)' CLOCK_MODES='$(HANDOFF_MODES)' \
+	  CLOCK_TABLE=$@ $(HANDOFF_OPENROAD) checks/clock_measure.tcl > $(HANDOFF_WORK)/insertion.log 2>&1
+	@grep -q '^CHECK clock_measure' $(HANDOFF_WORK)/insertion.log && test -f $@ || \
+	  { tail -5 $(HANDOFF_WORK)/insertion.log; echo "no insertion table"; exit 1; }
+
+# Checks of the views
+# The abstract is compared with the GDS, and the functional models at SS and
+# FF with the layout's own timing of a few boundary paths. The netlist is
+# judged by the sign-off command's equivalence and gate-level runs.
+HANDOFF_CASE_DIR = build/handoff_case
+HANDOFF_CHECK_LEF = $(PYTHON_EXE) scripts/check_views.py lef --lef $(HANDOFF_DIR)/gesso_abi.lef \
+  --gds $(HANDOFF_DIR)/gesso_abi.gds
+HANDOFF_CHECK_LIBERTY = python3 scripts/check_views.py liberty --models $(HANDOFF_DIR) \
+  --odb $(HANDOFF_RESULTS)/6_final.odb --spef $(HANDOFF_RESULTS)/6_final.spef \
+  --sdc $(HANDOFF_WORK)/reference/gesso_abi.func.sdc
+
+handoff-check: handoff-check-lef handoff-check-liberty
+
+handoff-check-lef:
+	$(HANDOFF_CHECK_LEF)
+
+handoff-check-liberty: $(HANDOFF_WORK)/reference/gesso_abi.func.sdc
+	$(HANDOFF_CHECK_LIBERTY) --work $(HANDOFF_WORK)
+
+# Each check must reject a damaged view, and name the damaged pin or arc.
+define handoff_expect_failure
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	$(1) > $(HANDOFF_CASE_DIR)/$(2).log 2>&1; status=$$?; cat $(HANDOFF_CASE_DIR)/$(2).log; \
+	  test $$status -ne 0 && grep -q 'damage:' $(HANDOFF_CASE_DIR)/$(2).log && \
+	  grep -q '$(3)' $(HANDOFF_CASE_DIR)/$(2).log
+endef
+
+handoff-check-case: handoff-check-lef-case handoff-check-liberty-case
+
+LEF_CASE_FAILURE = ^FAIL pins: hdr_data\[512\] differs
+LIBERTY_CASE_FAILURE = ^FAIL SS: hdr_data\[512\] setup_rising rise differs
+
+handoff-check-lef-case:
+	$(call handoff_expect_failure,$(HANDOFF_CHECK_LEF) \
+	  --damage tests/cases/handoff/lef_damage.txt,lef_case,$(LEF_CASE_FAILURE))
+
+handoff-check-liberty-case: $(HANDOFF_WORK)/reference/gesso_abi.func.sdc
+	$(call handoff_expect_failure,$(HANDOFF_CHECK_LIBERTY) --corners SS --work $(HANDOFF_CASE_DIR) \
+	  --damage tests/cases/handoff/liberty_damage.txt,liberty_case,$(LIBERTY_CASE_FAILURE))

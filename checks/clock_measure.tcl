@@ -12,6 +12,7 @@ if {![info exists ::env(CLOCK_SESSION)]} {
   set session_timeout [expr {[info exists ::env(CLOCK_TIMEOUT)] ? $::env(CLOCK_TIMEOUT) : 1800}]
   set misses 0
   set failed {}
+  set table_rows {}
   foreach corner $corners {
     foreach mode $modes {
       set ::env(CLOCK_SESSION) "$corner $mode"
@@ -20,6 +21,9 @@ if {![info exists ::env(CLOCK_SESSION)]} {
       foreach line [split $output "\n"] {
         if {[regexp {^(clock|slew|miss|error|note|limit|damage|session)\M} $line]} {
           puts "$corner $mode: $line"
+        }
+        if {[regexp {^table: (.*)$} $line -> row]} {
+          lappend table_rows [list $corner $mode {*}$row]
         }
         if {[regexp {^session end, (\d+) misses$} $line -> count]} {
           set ended 1
@@ -33,6 +37,29 @@ if {![info exists ::env(CLOCK_SESSION)]} {
       }
     }
   }
+
+  # Insertion table
+  # The table is written only when every session gave a row for each clock
+  # and edge, so a missing file means a missing measurement. It leaves the
+  # verdict as it is.
+  if {[info exists ::env(CLOCK_TABLE)]} {
+    set expected [expr {[llength $corners] * [llength $modes] * 6}]
+    if {[llength $failed] > 0 || [llength $table_rows] != $expected} {
+      puts "note: no insertion table, [llength $table_rows] of $expected rows"
+    } else {
+      set table [open $::env(CLOCK_TABLE).part w]
+      puts $table "# Clock insertion delay of gesso_abi in ps: the latest arrival of each clock edge at each sink,"
+      puts $table "# with the late derate of the constraints in [file normalize $::env(CLOCK_SDC_DIR)]"
+      puts $table "# database [file normalize $::env(CLOCK_ODB)]"
+      puts $table [format "%-6s %-6s %-9s %-5s %6s %8s %8s" corner mode clock edge sinks minimum maximum]
+      foreach row $table_rows {
+        puts $table [format "%-6s %-6s %-9s %-5s %6d %8.1f %8.1f" {*}$row]
+      }
+      close $table
+      file rename -force $::env(CLOCK_TABLE).part $::env(CLOCK_TABLE)
+    }
+  }
+
   if {[llength $failed] > 0 || $misses > 0} {
     puts "CHECK clock_measure FAIL $misses misses"
     exit 1
@@ -239,6 +266,7 @@ foreach clock [all_clocks] {
     set skew [expr {max($skew, $high - $low)}]
     lassign [dict get $worst $edge] latency sink
     puts [format "clock %s %s edge: %d sinks, latency %.1f to %.1f ps, latest at %s" $name $edge [llength $values] $low $high $sink]
+    puts [format "table: %s %s %d %.1f %.1f" $name $edge [llength $values] $low $high]
   }
   puts [format "clock %s: %d sinks (%d macro pins), %d tree pins, insertion %.1f ps, skew %.1f ps" \
     $name [llength $sinks] $macros [llength $tree_pins] $insertion $skew]

@@ -1,94 +1,435 @@
 Integration notes
 =================
 
-Gesso-ABI is delivered as one hard block, ``gesso_abi``, for the switch's top level. These notes list what the
-integrating team needs beyond the interface document: clocks, resets, pin sides, power and the hand-off views.
+Gesso-ABI is delivered to the switch's top level as one hard block, ``gesso_abi``, of 202.61 x 324.176 um in ASAP7. It
+has 1,230 signal pins on its west and south edges, two supply pins on M9, and uses M1 to M7 for its own routing. These
+notes give what the integrating team needs beyond the interface document. Every figure below comes from the final
+database of run r18, which is not signed off, so the figures will change with the next layout.
+
+Pins
+----
+
+Pins sit on the die edge, 0.24 um deep. The west edge holds the header link, the verdict, clk_core, clk_pkt and their
+resets, the south edge the APB interface, clk_apb, its reset and the test ports. Nothing is placed on the north or east
+edge, where the table macros are flush with the core.
+
+.. list-table:: Signal pins by edge and layer (run r18)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Contents
+   * - West
+     - M4
+     - 556
+     - clk_core, rst_pkt_n, hdr_valid, hdr_ready, the even bits of hdr_data (512), hdr_meta (32) and verdict_data (8)
+   * - West
+     - M6
+     - 556
+     - clk_pkt, rst_core_n, hdr_last, verdict_valid, the odd bits of hdr_data (512), hdr_meta (32) and verdict_data
+       (8)
+   * - South
+     - M5
+     - 84
+     - clk_apb, rst_apb_n, apb_psel, apb_penable, apb_pwrite, apb_paddr (12), apb_pwdata (32), apb_prdata (32),
+       apb_pready, apb_pslverr, apb_irq
+   * - South
+     - M7
+     - 34
+     - scan_en, test_mode, scan_in (16), scan_out (16)
+
+The header pins run in byte order along the whole west edge, from hdr_data[0] at y = 321.696 um down to hdr_data[1023]
+at 20.672 um, then hdr_meta[0] to hdr_meta[63] down to 2.304 um. The controls are grouped at mid-height between y =
+167.872 um (rst_core_n) and 174.480 um (hdr_valid), with clk_core at 168.192 um and clk_pkt at 168.448 um. On the south
+edge the APB pins lie between x = 22.464 and 100.824 um, with clk_apb at 66.816 um, and the scan ports are spread from x
+= 7.872 to 194.784 um, each chain's scan_in and scan_out side by side. The abstract gives every pin's exact shape.
 
 Clocks
 ------
 
 clk_core and clk_pkt must come from the same PLL, with clk_pkt exactly clk_core divided by three and its rising edges
-aligned with clk_core's. The block relies on that relation: beats cross from clk_pkt to clk_core on the phase rule,
-without synchronizers, and the core's reset comes from a clk_pkt register. The top must balance the two clock pins to
-each other as the block's own trees are balanced (80 ps), and must not add a divider or gate between them.
-clk_apb is asynchronous to both and may have any phase.
+aligned with clk_core's. The block relies on that relation, because beats cross from clk_pkt to clk_core on the phase
+rule, without synchronizers, and the core's reset comes from a clk_pkt register. No divider or gate may be added between
+the two pins. clk_apb is asynchronous to both and may have any phase.
 
-The block's insertion delays will be given per clock in the hand-off views, at each corner, so that the top can balance
-its neighbours' trees to them. The requirement is 350 ps or less for every clock; the first trees reached about 400 ps
-at SS (run r09), which is still open.
+The table below gives the insertion delay of each clock from its pin to the block's registers and macro clock pins: the
+earliest and the latest arrival of the rising edge over all sinks, with the pin driven by an ideal edge. The figures
+carry the 5% late derate of the constraints. Shift mode has the same figures, except that the rising edge of clk_core
+reaches only the 10,600 ungated sinks there.
+
+.. list-table:: Insertion delay in ps, func mode, rising edge (run r18)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - 22,903
+     - 254.5 to 333.2
+     - 191.9 to 264.0
+     - 155.5 to 224.9
+   * - clk_pkt
+     - 1,119
+     - 324.9 to 390.3
+     - 238.7 to 296.6
+     - 188.3 to 242.7
+   * - clk_apb
+     - 264
+     - 346.3 to 360.5
+     - 251.0 to 265.1
+     - 195.1 to 209.4
+
+The falling edge arrives later, up to 358.8 ps (clk_core), 418.0 ps (clk_pkt) and 399.4 ps (clk_apb) at SS, and the
+falling-edge registers beside the macros see it. The timing models carry the same trees as min_clock_tree_path and
+max_clock_tree_path arcs on each clock pin, without derate (clk_core 232.1 to 317.3 ps at SS), which a tree builder at
+the top can read as the block's pin insertion.
+
+The block was timed with each clock pin behind a BUFx2_ASAP7_75t_R, and both edges aligned at the buffers' inputs. With
+the pins' loads (9.1 fF on clk_core, 3.8 fF on clk_pkt) that buffer delays clk_core 26.6 ps more than clk_pkt at SS, and
+the block's timing of the transfers between the two rests on it. The parent must reproduce that relation, and can either
+drive each pin from a BUFx2_ASAP7_75t_R beside it, with aligned inputs, or deliver clk_core to its pin later than
+clk_pkt by the same amount. Any other offset adds to the skew between the two domains inside the block, which is already
+over its 80 ps limit at 109.2 ps (SS, as timed), and would be 135.8 ps with aligned ideal edges at both pins.
+
+For the parent's own registers on the header link and the APB bus, the port budgets count from the mean arrival inside
+the block (see Port budgets), so those registers should be balanced to the middle of the ranges above. The specification
+asks for 350 ps of insertion at most, which is missed at SS.
 
 Resets
 ------
 
-The three resets are independent and active low. Each may be asserted asynchronously, but must be held for at least
-16 clk_pkt cycles (rst_core_n, rst_pkt_n) or 4 clk_apb cycles (rst_apb_n) with every clock running, and released
-synchronously to nothing in particular: the block synchronizes each release itself. After rst_core_n is released the
-block initializes its table for about 256 core cycles and then raises hdr_ready.
-
-Pins and timing budgets
------------------------
+The three resets are independent and active low. Each may be asserted asynchronously and released at any time, because
+the block synchronizes each release in its own domain. Every clock must run while any reset is asserted.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Budget
-   * - West
-     - clk_core, clk_pkt, rst_core_n, rst_pkt_n, header link, verdict
-     - Inputs 1,150 ps and hdr_ready 1,150 ps of the clk_pkt cycle; verdict 1,020 ps
-   * - South
-     - clk_apb, rst_apb_n, APB, apb_irq, scan_en, test_mode, scan_in, scan_out
-     - 4.0 ns in and out for APB; 3.0 ns for scan in shift mode
+   * - Reset
+     - Minimum assertion
+     - Effect
+   * - rst_core_n
+     - 16 clk_pkt cycles (40.96 ns)
+     - hdr_ready falls within three clk_pkt edges, headers in flight get RESET verdicts, the core and the event queue
+       are cleared, and APB accesses to core registers get PSLVERR. After release the table is initialized for about
+       256 core cycles before hdr_ready rises.
+   * - rst_pkt_n
+     - 16 clk_pkt cycles
+     - hdr_ready is 0 and headers in flight are discarded without a verdict. Bindings and registers are kept.
+   * - rst_apb_n
+     - 4 clk_apb cycles (40 ns)
+     - The APB interface, IRQ_ENABLE and the event queue are cleared. Core registers are kept.
 
-Budgets count from the mean clock arrival at the block's registers. Each input is driven through the equivalent of a
-BUFx2_ASAP7_75t_R and each output drives 5 fF at the block's pin. The header pins run in byte order along the whole
-west edge on M4 and M6, with the control and verdict pins at mid-height beside the clocks.
+No order is required between them. At power-up the parent should start the clocks, assert all three resets together,
+hold them for the longer of 16 clk_pkt and 4 clk_apb cycles, and release them in any order. The block accepts headers
+once hdr_ready is 1. test_mode bypasses the reset synchronizers, so the reset ports control the flops directly during
+test.
+
+Port budgets
+------------
+
+Budgets are the external delays of the constraints, in ps. Each counts from the mean clock arrival at the block's
+registers of that clock (the register nearest the mean is the reference pin), so the parent sees them as its share of
+the cycle between its own register and the block's. Each input is driven through the equivalent of a BUFx2_ASAP7_75t_R,
+and each output drives 5 fF at the pin.
+
+.. list-table:: func mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - hdr_valid, hdr_last, hdr_data, hdr_meta
+     - clk_pkt (2,560)
+     - 1,150
+     -
+   * - hdr_ready
+     - clk_pkt
+     -
+     - 1,150
+   * - verdict_valid, verdict_data
+     - clk_pkt
+     -
+     - 1,020
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata; apb_prdata, apb_pready, apb_pslverr, apb_irq
+     - clk_apb (10,000)
+     - 4,000
+     - 4,000
+   * - scan_en, test_mode, scan_in[0] to [13]; scan_out[0] to [13]
+     - clk_core (853.333)
+     - 256
+     - 256
+   * - scan_in[14]; scan_out[14]
+     - clk_pkt
+     - 768
+     - 768
+   * - scan_in[15]; scan_out[15]
+     - clk_apb
+     - 3,000
+     - 3,000
+   * - rst_core_n
+     - clk_core
+     - 256
+     -
+   * - rst_pkt_n
+     - clk_pkt
+     - 768
+     -
+   * - rst_apb_n
+     - clk_apb
+     - 3,000
+     -
+
+Every minimum delay is 0. Each reset port is also bounded by one period of its own clock from the pin to its
+synchronizer, without clock latency, and has no hold check. In func mode scan_en and test_mode are held at 0 by case
+analysis.
+
+.. list-table:: shift mode, every clock at 10,000
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, max
+   * - scan_in, scan_out, scan_en, test_mode, rst_core_n
+     - clk_core
+     - 3,000
+   * - hdr_valid, hdr_last, hdr_data, hdr_meta, rst_pkt_n; hdr_ready, verdict_valid, verdict_data
+     - clk_pkt
+     - 3,000
+   * - APB inputs and rst_apb_n; APB outputs and apb_irq
+     - clk_apb
+     - 3,000
+
+In shift mode scan_en and test_mode are held at 1, and the three clocks are one synchronous family, pulsed together by
+the tester. Both SDCs read the sign-off command's SDC helper (sdc.tcl, installed with the command), which defines
+at_mean_arrival. A parent that reads them must source the same helper, or replace each ``at_mean_arrival CLOCK`` by
+``-clock CLOCK`` and the reference pin that its own flow chooses.
 
 Power
 -----
 
-The block's supply pins are its M9 straps, VDD and VSS. M8 and M9 carry the block's own mesh, and the top connects to
-M9. The static IR drop limit of 2% per rail is the block's own share; the top's drop adds to it. Macro power for the
-drop analysis is taken as 3 mW for each fakeram_256x128 and 1 mW for each fakeregfile_128x64.
+The supply pins are the block's M9 straps, nine VDD and nine VSS, each 1.6 um wide and 319.7 um long (y = 2.151 to
+321.849 um), in pairs 21.6 um apart, VSS at x = 6.76 um and VDD at 9.96 um first. M8 and M9 carry the block's own mesh.
+The parent connects to the M9 straps from above and must not route signals over them.
+
+The static IR drop limit of 2% per rail is the block's own share. It is measured with every M9 strap held at the supply
+along its whole length, so the parent's drop to the straps adds to it. The analysis takes 3 mW for each fakeram_256x128
+and 1 mW for each fakeregfile_128x64 (38 mW of macros) and 117.0 mW for the whole block. Run r18 gives 2.79% (VDD) and
+2.63% (VSS), over the share (see Known misses).
 
 Scan
 ----
 
-Sixteen chains run from scan_in[i] to scan_out[i] with scan_en and test_mode at 1 and every clock at 100 MHz. The
-chains invert. Each chain stays in one clock domain: chains 0 to 13 hold about 1,634 clk_core flops each, chain 14
-the 1,116 clk_pkt flops and chain 15 the 251 clk_apb flops, so the longest chain sets 1,635 shift cycles. In the functional SDC each chain's ports
-take the budget of that chain's clock. test_mode also bypasses the reset synchronizers, so the reset ports control the
-flops directly during test.
+Sixteen chains run from scan_in[i] to scan_out[i], with scan_en and test_mode at 1 and every clock at 100 MHz. Each
+chain stays in one clock domain and holds no lockup latch. Every scan flop has only an inverting output, so a chain with
+an odd number of flops inverts from end to end. Synchronizer stages are not on the chains.
+
+.. list-table:: Scan chains (run r18)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Falling-edge flops
+     - Shift cycles
+     - Inverting
+   * - 0 to 2
+     - clk_core
+     - 1,634 each
+     - 596 (chain 0), 597 (chains 1 and 2)
+     - 1,633
+     - no
+   * - 3 to 5, 7 to 12
+     - clk_core
+     - 1,634 each
+     - none
+     - 1,634
+     - no
+   * - 6, 13
+     - clk_core
+     - 1,635 each
+     - none
+     - 1,635
+     - yes
+   * - 14
+     - clk_pkt
+     - 1,116
+     - none
+     - 1,116
+     - no
+   * - 15
+     - clk_apb
+     - 251
+     - 8
+     - 250
+     - yes
+
+The falling-edge flops are the negative-edge registers in front of the macros. In each chain that has them they form one
+run behind a rising-edge flop, so a bit passes into the run in the same cycle, and the chain shifts one cycle less than
+it has flops (figures from the flush check). The longest chains set 1,635 shift cycles. The order of every chain, from
+the scan_in end, is in the scan chain view (see Hand-off views).
+
+Macros
+------
+
+The block contains 14 macros, placed R0 or MY with their pins on one vertical M4 edge. The twelve table macros form a 2
+x 3 array of bank sites flush with the north and east core edges, and the two register files sit in the south strip.
+
+.. list-table:: Macros (run r18), lower-left corner in um
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - x, y
+   * - binding_table.way[0].bank[0].word[0].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - MY
+     - 105.568, 153.840
+   * - binding_table.way[0].bank[0].word[1].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - R0
+     - 136.288, 153.840
+   * - binding_table.way[0].bank[1].word[0].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - MY
+     - 105.568, 237.840
+   * - binding_table.way[0].bank[1].word[1].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - R0
+     - 136.288, 237.840
+   * - binding_table.way[1].bank[0].word[0].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - MY
+     - 153.008, 153.840
+   * - binding_table.way[1].bank[0].word[1].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - R0
+     - 183.728, 153.840
+   * - binding_table.way[1].bank[1].word[0].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - MY
+     - 153.008, 237.840
+   * - binding_table.way[1].bank[1].word[1].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - R0
+     - 183.728, 237.840
+   * - binding_table.way[2].bank[0].word[0].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - MY
+     - 105.568, 69.840
+   * - binding_table.way[2].bank[0].word[1].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - R0
+     - 136.288, 69.840
+   * - binding_table.way[2].bank[1].word[0].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - MY
+     - 153.008, 69.840
+   * - binding_table.way[2].bank[1].word[1].u_site.u_sram.u_macro
+     - fakeram_256x128
+     - R0
+     - 183.728, 69.840
+   * - event_queue.macro_half[0].regfile.storage
+     - fakeregfile_128x64
+     - R0
+     - 61.646, 2.160
+   * - event_queue.macro_half[1].regfile.storage
+     - fakeregfile_128x64
+     - MY
+     - 70.006, 2.160
+
+The macros' Liberty files have a single typical view, which serves every corner, so every figure that involves a macro
+is an estimate. The GDS of both macros is empty, as the kit ships them, so the parent's GDS merge must allow empty
+fakeram and fakeregfile cells.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off views of the final layout into build/handoff:
+``make handoff`` writes the views of the final layout into build/handoff, each from a session of its own, and fails if
+any of them cannot be made. ``make handoff-views`` does the same without first bringing the flow up to date. ``make
+handoff-check`` checks the views against the block, and ``make handoff-check-case`` shows that each check rejects a
+damaged view (a pin of the abstract moved 0.576 um, a setup arc of the SS model 5 ps late).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Made by
+     - Checked by
    * - Layout
-     - 6_final.gds
+     - gesso_abi.gds
+     - Copy of the flow's final GDS
+     - Against the abstract, below
    * - Abstract
      - gesso_abi.lef
-   * - Timing models, one per corner
-     - gesso_abi_SS.lib, gesso_abi_TT.lib, gesso_abi_FF.lib
+     - write_abstract_lef
+     - Outline and every pin's layer and shape equal to the GDS within 1 nm, every signal pin on one edge
    * - Netlist
-     - 6_final.v
+     - gesso_abi.v
+     - Copy of the flow's final netlist
+     - The sign-off command's equivalence and gate-level runs, not repeated here
    * - Parasitics
-     - 6_final.spef
+     - gesso_abi.spef
+     - extract_parasitics with the kit's rules
+     - Through the timing models, whose reference reads the flow's own extraction
+   * - Timing models
+     - gesso_abi_func_SS.lib, _TT, _FF; gesso_abi_shift_SS.lib, _TT, _FF
+     - write_timing_model, one corner a session
+     - func at SS and FF, against the layout's own timing of four boundary paths, within 2 ps
    * - Constraints
      - gesso_abi.func.sdc, gesso_abi.shift.sdc
-   * - Insertion delay of each clock, per corner
-     - gesso_abi.insertion_SS.txt, gesso_abi.insertion_TT.txt, gesso_abi.insertion_FF.txt
+     - Copies of the block's constraints
+     - Not checked, being copies of what sign-off reads
+   * - Insertion delay
+     - gesso_abi.insertion.txt
+     - The clock check (checks/clock_measure.tcl) with its table option
+     - Not checked beyond the clock check's own measurement
+   * - Scan chain order
+     - gesso_abi.scan_chains.txt
+     - The flush check's chain tracer on the netlist
+     - Not checked separately, and the flush check passes on the same netlist
 
-Each timing model is written in an OpenROAD session of its own with only that corner's Liberty loaded, because with
-several corners loaded the fast model takes the slow clock-to-output delays. The models are written from the
-functional SDC without its set_driving_cell line, so that the clock ports' driver is not counted into every arc. The
-kit's extraction rules have a single corner, so one SPEF serves all three. The SDCs read port budgets from the mean
-clock arrival through the sign-off command's helper file (/opt/signoff/sdc.tcl), which the top must provide as well.
-The block is not signed off, so these views describe the latest routed layout, not a released one.
+The abstract keeps the block's own shapes on every layer, widened by the layer's spacing, so the parent's router sees
+the tracks that the block leaves free, about 5% of M1 and M2, 14 to 40% of M3 to M5, 63% of M6, 73% of M7 and 79% of M8
+and M9 (run r18).
+
+The kit's extraction rules hold a single corner, so one SPEF serves SS, TT and FF, as in the sign-off run. On run r18 it
+equals the flow's own final extraction and the sign-off run's parasitics, apart from the header.
+
+The timing models are written from copies of the constraints without set_driving_cell, which write_timing_model would
+count into every arc, and without set_load, which it would add to every load of its output tables. The insertion table
+is measured from the same copies, so it starts at an ideal edge on the pin. Shift models are made as well, because the
+parent must time its scan connections at 100 MHz with every clock gate open. Hold at the scan ports is where the block
+itself still misses.
+
+The models hold nominal delays. write_timing_model applies neither the derates nor the clock uncertainty of the
+constraints, so the parent applies its own to the block's arcs. Each output has only one clock-to-output arc, the late
+one. For verdict_data[3] the early arrival is 20.9 ps shorter at SS and 10.9 ps at FF (run r18), so a hold check at the
+parent on a path from the block's outputs reads that much too optimistic. The parent should keep that margin on those
+paths, or time them flat with the netlist and the SPEF.
+
+The check compares, at SS and FF, the func model with the block's own timing of the same ports, read from the database
+and the flow's extraction with the clock uncertainty and the derates set to zero. It compares setup and hold of
+hdr_data[512] (a west-edge register of clk_pkt) and of apb_paddr[2] (the worst of several clk_apb registers), and the
+clock-to-output delay of verdict_data[3] at 5 fF plus the model pin's own capacitance. On run r18 the setup and hold
+arcs agree to 0.01 ps and the clock-to-output arcs to 0.4 ps, under the tolerance of 2 ps.
+
+Known misses
+------------
+
+The block is not signed off. What fails on run r18 is listed, with its figure, in the sign-off pending list
+(signoff/pending) and in the open items of the README. These touch the integration:
+
+- Insertion delay is over the specification's 350 ps at SS for every clock, and the skew between clk_core and clk_pkt
+  sinks is 107.6 to 121.2 ps at SS against 80 ps.
+- Hold misses in shift mode by 14.8 ps at SS, at scan_in[15] and four synchronizer first stages, and in func mode by
+  0.9 ps at FF at scan_in[11]. scan_in[7] meets logic without a buffer.
+- Static IR drop is 2.79% (VDD) and 2.63% (VSS) against the block's share of 2%.
+- Eight router violations remain at table macro pins, inside the block.
+- Clock slew is 143.8 ps at TT against 60 ps on 47 clk_pkt register pins.
+- The timing models carry only the late clock-to-output delay (see Hand-off views).

@@ -1,71 +1,72 @@
-# Hand-off views of the final layout: timing model and insertion delays of one corner, or the LEF
+# Hand-off view of the final layout: abstract, parasitics or one corner's timing model
 
-set results $::env(VIEWS_RESULTS)
-set out $::env(VIEWS_DIR)
-set corner $::env(VIEWS_CORNER)
+proc stop {message} {
+  puts "error: $message"
+  exit 1
+}
 
-source [file join [file dirname [info script]] .. checks libraries.tcl]
-if {$corner ne "LEF"} {
-  foreach library [corner_libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM $corner] {
+foreach variable {VIEWS_KIND VIEWS_ODB VIEWS_OUTPUT} {
+  if {![info exists ::env($variable)]} {
+    stop "$variable is not set"
+  }
+}
+set kind $::env(VIEWS_KIND)
+set output $::env(VIEWS_OUTPUT)
+if {$kind ni {lef spef model}} {
+  stop "unknown view $kind"
+}
+if {![file isfile $::env(VIEWS_ODB)]} {
+  stop "no database $::env(VIEWS_ODB)"
+}
+
+# Libraries of the corner
+# Only one corner is loaded, because with several the fast model takes the
+# slow clock-to-output delays.
+if {$kind eq "model"} {
+  source [file join [file dirname [info script]] .. checks libraries.tcl]
+  if {[catch {corner_libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM $::env(VIEWS_CORNER)} libraries]} {
+    stop $libraries
+  }
+  foreach library $libraries {
     read_liberty $library
   }
 }
-read_db $results/6_final.odb
+read_db $::env(VIEWS_ODB)
 
 # Abstract
-if {$corner eq "LEF"} {
-  write_abstract_lef -bloat_occupied_layers $out/gesso_abi.lef
+# Without a bloat option every layer keeps the block's own shapes, merged and
+# widened by its spacing, so the top can still reach the M9 supply pins and use
+# the tracks that the block leaves free.
+if {$kind eq "lef"} {
+  write_abstract_lef $output.part
+  file rename -force $output.part $output
   exit
 }
 
-# Constraints and parasitics
-# The timing model would count the driving cell of the clock ports into every
-# arc, so the functional constraints are read without set_driving_cell.
-set source [open $::env(VIEWS_SDC)]
-set sdc [open $out/gesso_abi.views.sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell *" $line]} {
-    puts $sdc $line
-  }
-}
-close $source
-close $sdc
-set ::clock_tree_built 1
-read_sdc $out/gesso_abi.views.sdc
-read_spef $results/6_final.spef
-set_propagated_clock [all_clocks]
-
-# Insertion delay
-# Arrival of the rising edge at every register and macro clock pin, by clock.
-sta::worst_slack_cmd max
-set arrivals [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  foreach side {min max} {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-        dict lappend arrivals "$clock $side" [expr {[$path arrival] * 1e12}]
-      }
+# Parasitics
+# The kit's rules hold one corner. Its vias only get a resistance from the
+# database, where the repair after routing set them, so we stop if one is missing.
+if {$kind eq "spef"} {
+  foreach layer {V1 V2 V3 V4 V5 V6 V7 V8} {
+    if {[[[ord::get_db_tech] findLayer $layer] getResistance] <= 0} {
+      stop "cut layer $layer has no resistance in the database"
     }
-    $paths finish
   }
-}
-set table [open $out/gesso_abi.insertion_$corner.txt w]
-puts $table "# clock  sinks  earliest_ps  mean_ps  latest_ps  (func mode, $corner, 6_final.spef)"
-foreach clock {clk_core clk_pkt clk_apb} {
-  if {![dict exists $arrivals "$clock min"]} {
-    error "no clock arrival of $clock"
+  set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  if {[info exists ::env(RCX_RULES)]} {
+    set rules $::env(RCX_RULES)
   }
-  set early [dict get $arrivals "$clock min"]
-  set late [dict get $arrivals "$clock max"]
-  set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / ([llength $early] + [llength $late])}]
-  puts $table [format "%s %d %.1f %.1f %.1f" $clock [llength $late] [tcl::mathfunc::min {*}$early] $mean \
-    [tcl::mathfunc::max {*}$late]]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $output.part
+  file rename -force $output.part $output
+  exit
 }
-close $table
 
 # Timing model
-# The model takes the latency of the built tree, so the source latency is zero.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name gesso_abi_$corner $out/gesso_abi_$corner.lib
+read_spef $::env(VIEWS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name gesso_abi $output.part
+file rename -force $output.part $output

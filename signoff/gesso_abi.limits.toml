@@ -100,3 +100,10 @@ min = 339.0
 [[goal]]
 figure = "bench_max_verdict_latency"
 max = 7
+
+# Outline at RTL freeze: the die that holds the frozen netlist's cells, taps and macros at 52% starting
+# utilization, west edge 1.6 times the north edge (202.61 x 324.18 um).
+[[goal]]
+figure = "die_area_um2"
+min = 65600.0
+max = 65700.0

@@ -65,7 +65,7 @@ check-floorplan-case: place
 	! RESULTS_DIR=$(RESULTS) OBJECTS_DIR=$(OBJECTS) WAYS=$(WAYS) \
 	  FLOORPLAN_DAMAGE=tests/cases/floorplan_damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW_WORK)/check_floorplan_case.log
-	for key in orientation pins scan layers; do \
+	for key in orientation pins scan layers rowgap; do \
 	  grep -q "^FAIL $$key:" $(FLOW_WORK)/check_floorplan_case.log || { echo "no $$key failure"; exit 1; }; \
 	done
 
@@ -116,7 +116,7 @@ ci-checks: ci-global-place
 	! RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) WAYS=$(WAYS) \
 	  FLOORPLAN_DAMAGE=tests/cases/floorplan_damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CI_FLOW_DIR)/check_floorplan_case.log
-	for key in orientation pins scan layers; do \
+	for key in orientation pins scan layers rowgap; do \
 	  grep -q "^FAIL $$key:" $(CI_FLOW_DIR)/check_floorplan_case.log || { echo "no $$key failure"; exit 1; }; \
 	done
 	signoff run signoff/gesso_abi.toml --early $(CI_RESULTS)/3_place.odb

@@ -35,10 +35,18 @@ set macro_height 84.0
 set channel 14.0
 set site_width [expr {2.0 * $macro_width + $channel}]
 
+# Gap between site rows
+# The lowest read-data pin (rd_out[0]) lies 48 nm above a macro's lower edge,
+# so with abutting rows the router could reach it only within the M4 spacing
+# of the obstruction of the macro below (eight markers in run r18). A gap of
+# 2.16 um keeps the lower rows on the M4 tracks (0.048 um) and on the row grid
+# (0.27 um), and the macros' row halos of 1 um leave no cell row inside it.
+set row_gap 2.16
+
 dict for {way banks} [dict get $sites $ways] {
   foreach {column row} $banks bank {0 1} {
     set x [expr {$core_right - (3 - $column) * $site_width}]
-    set y [expr {$core_top - (3 - $row) * $macro_height}]
+    set y [expr {$core_top - (3 - $row) * $macro_height - (2 - $row) * $row_gap}]
     place_macro -macro_name [dict get $table $way $bank 0] -location [list $x $y] -orientation MY
     place_macro -macro_name [dict get $table $way $bank 1] \
       -location [list [expr {$x + $macro_width + $channel}] $y] -orientation R0
@@ -60,7 +68,7 @@ place_macro -macro_name [lindex $queue 1] -location [list [expr {$x + 8.36}] $co
 
 # Keep-outs
 # Rows shorter than 14 um beside a macro get no tap, so such gaps are blocked,
-# between two macros over the height they share.
+# between two macros over the extent they share, and likewise between macro rows.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -83,6 +91,12 @@ foreach inst $macros {
     set gap [expr {[$other_box xMin] - [$box xMax]}]
     if {$top > $bottom && $gap > 0 && $gap < $limit} {
       odb::dbBlockage_create $block [$box xMax] $bottom [$other_box xMin] $top
+    }
+    set left [expr {max([$box xMin], [$other_box xMin])}]
+    set right [expr {min([$box xMax], [$other_box xMax])}]
+    set gap [expr {[$other_box yMin] - [$box yMax]}]
+    if {$right > $left && $gap > 0 && $gap < $limit} {
+      odb::dbBlockage_create $block $left [$box yMax] $right [$other_box yMin]
     }
   }
 }

@@ -104,6 +104,20 @@ dict for {way lefts} $columns {
 if {$shared < $ways - 1} {
   fail sites "only $shared of $ways ways keep both banks in one column"
 }
+# Macro rows
+# A table macro's lowest read-data pin is 48 nm above its lower edge, so every
+# macro stands at least 2.16 um above the one below it.
+foreach inst $table {
+  set box [$inst getBBox]
+  foreach other $table {
+    set other_box [$other getBBox]
+    set gap [expr {[$box yMin] - [$other_box yMax]}]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && $gap >= 0
+        && $gap < round(2.16 * $dbu)} {
+      fail rowgap "[$inst getName] stands [microns $gap] um above [$other getName], under 2.16 um"
+    }
+  }
+}
 foreach inst $queue {
   if {[[$inst getBBox] yMin] != [$core yMin] || [$inst getOrient] ni {R0 MY}} {
     fail queue "[$inst getName] is not upright on the south core edge"
@@ -131,6 +145,12 @@ foreach inst $macros {
     set gap [expr {[$other_box xMin] - [$box xMax]}]
     if {$top > $bottom && $gap > 0 && $gap < $limit} {
       lappend gaps [list [$box xMax] $bottom [$other_box xMin] $top]
+    }
+    set left [expr {max([$box xMin], [$other_box xMin])}]
+    set right [expr {min([$box xMax], [$other_box xMax])}]
+    set gap [expr {[$other_box yMin] - [$box yMax]}]
+    if {$right > $left && $gap > 0 && $gap < $limit} {
+      lappend gaps [list $left [$box yMax] $right [$other_box yMin]]
     }
   }
 }

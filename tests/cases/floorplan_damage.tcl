@@ -11,6 +11,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A table macro lowered onto the macro below it
+set lowered 0
+foreach inst [lreverse [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128" || $lowered} continue
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[[$other getMaster] getName] eq "fakeram_256x128" && [$other_box xMin] == [$box xMin]
+        && [$other_box yMax] < [$box yMin]} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation [$box xMin] [$other_box yMax]
+      set lowered 1
+      break
+    }
+  }
+}
+
 # The header valid pin moved to the north edge
 set pin [lindex [[$block findBTerm hdr_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]

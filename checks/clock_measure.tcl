@@ -1,6 +1,7 @@
 # Clock insertion delay, skew and clock-tree slew on the final layout
 
 set insertion_limit 350.0
+set pin_slew_limit 60.0
 set skew_limit 80.0
 
 # Sessions
@@ -275,6 +276,38 @@ foreach clock [all_clocks] {
   }
   if {$skew > $skew_limit} {
     miss [format "clock %s skew %.1f ps over %.0f ps" $name $skew $skew_limit]
+  }
+
+  # Clock pin slew at TT
+  # The specification holds every register and macro clock pin to 60 ps at TT,
+  # whatever limit the constraints set on the tree.
+  if {$corner eq "TT"} {
+    set worst_slew 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin_name $sinks {
+      set slew [get_property [sta::find_pin $pin_name] slew_max]
+      if {$slew eq ""} {
+        miss "no slew at $pin_name"
+        continue
+      }
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $pin_name
+      }
+      if {$slew > $pin_slew_limit} {
+        incr over
+        if {$over <= 20} {
+          miss [format "clock %s pin slew %.1f ps at %s over %.0f ps" $name $slew $pin_name $pin_slew_limit]
+        }
+      }
+    }
+    if {$over > 20} {
+      incr misses [expr {$over - 20}]
+      puts "miss: [expr {$over - 20}] more clock pins of $name over the pin slew limit"
+    }
+    puts [format "slew: clock %s, %d clock pins at TT, worst %.1f ps at %s, limit %.0f ps" $name \
+      [llength $sinks] $worst_slew $worst_pin $pin_slew_limit]
   }
 
   # Slew on the tree

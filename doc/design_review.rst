@@ -155,3 +155,74 @@ a release and two renewals wait behind it, and that no stale copy survives. A mo
 that fails without it: the learn engine runs one operation at a time, so the only write that can land during a walk
 is an ECC retire from the check path, and no case drives one yet (run r19). N4 is reached directly by the rate run's
 failed IPv6 install.
+
+Review of the clock trees
+-------------------------
+
+The new clock-tree plan (the specification's section "Clock trees, hold and scan", the tree, stage, repair and
+global-route scripts, the three SDC files and the clock measurement) was reviewed against the requirements by
+reading, by arithmetic and by timing queries on the trial database of the plan built on run r18's placement
+(database tX, tree legalized, no repair). Unless a row says otherwise, figures come from a global route of that
+database with the trunk layers named in the row and the constraints of the flow's SDC. They are estimates before
+detailed routing, and the macro figures rest on the typical-only SRAM models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - clk_core insertion exceeds 350 ps at SS. The clock measurement takes the later of the two edges at every
+       sink, and the falling edge runs about 15 ps behind the rising one. With the trunks on M6 and M7, the latest
+       clk_core sink of tX arrives at 337.5 ps on the rising edge, the budget's figure, and at 352.1 ps on the
+       falling edge (366.3 ps with M5 to M7). Most of the delay sits in the last trunk level, whose BUFx24 drives
+       up to 21 leaf pins (up to 129.5 fF and 99.5 ps of slew at SS) before an ICGx8DC copy adds 68 ps.
+     - high
+     - State the budget for both edges, and bound the load of each last-level trunk buffer by capacitance rather
+       than by a fixed split of four.
+     - The clock measurement at SS in both modes on the next run's routed layout, both edges
+   * - C2
+     - Clock slew at TT misses the 60 ps target. On tX (trunks on M5 to M7, leaf nets on the
+       signal layers either way), 73 register clock pins exceed 60 ps at TT, the worst 90.3 ps at inspect.nd_pending.entries[0].port[0] behind a gate copy with 32 flops. All 818
+       ICGx8DC clock inputs exceed it (median 96.7 ps, worst 151.6 ps), as do 310 of the 539 BUFx12f leaf inputs.
+       The ICGx8DC and BUFx12f delays match only at equal input slew, and the gate copies see a median of 96.7 ps
+       against 62.5 ps for the buffers, so gated registers come out late (C1).
+     - high
+     - The load bound of C1 for the last trunk level, and fewer clock pins per gate copy where its leaf net is
+       long.
+     - A TT slew measurement at every register clock pin and leaf input (see C3)
+   * - C3
+     - The 60 ps target is not measured. The clock measurement checks slew only against a
+       ``set_max_transition -clock_path`` in the SDC, and none of the three SDC files sets one, so every session
+       reports that no limit is set and counts no miss. The specification says that the measurement covers it.
+     - medium
+     - Measure the register clock pins at TT against 60 ps in the clock measurement itself, independent of any
+       SDC limit, which would apply at every corner.
+     - The clock measurement's damaged case with one register clock pin above 60 ps at TT
+   * - C4
+     - In shift, the paths from clk_apb into the core clocks fail hold at the same edge, because clk_apb's tree
+       arrives about 100 ps before clk_core's. On tX (trunks on M6 and M7), 51 endpoints fail at FF (worst
+       -67.7 ps at event_queue.read_pointer_sync.first_stage[5], 1,641 ps of delay in all) and 24 at SS (worst
+       -82.1 ps, 938 ps in all). Besides the synchronizer first stages, 40 of the 51 are APB bridge access
+       registers (address, write data, write), not the few crossings that the specification names. At some
+       10 ps per buffer at FF this is about 160 cells, small against the 10% budget, and no lockup latch is
+       involved, since each chain keeps to one clock.
+     - medium
+     - State the count and the delay in the specification and let repair add it. The alternative is delay at the
+       clk_apb root, which the 10 ns shift period allows.
+     - Shift-mode hold at FF and SS in the sign-off run, with the hold cells listed by cause
+   * - C5
+     - The clock-gate enables fail setup at SS in function. One driver now feeds every copy of its gate, and the
+       copy's clock pin arrives one level before its registers. At inspect.event_merge.head_gate.gate_copy_7 an
+       AO21x1 drives 8 copies (24.5 fF, 391.6 ps of slew), ICGx8DC's setup time becomes 111.0 ps, and the gate's
+       clock arrives at 1,079.1 ps against about 1,115 ps at the registers, so slack is -188.8 ps. Of the 85 enable
+       pins that the query matched (818 gate instances), 32 fail. The bracketed instance names were not matched,
+       so 32 is a lower bound.
+     - medium
+     - The tree script buffers each enable to its copies, one driver per group of copies, and the stage reports
+       the clock-gating checks before and after repair.
+     - Setup at SS at every clock-gate enable, listed apart from register endpoints in the run record

@@ -1,4 +1,4 @@
-# A delay cell is put in front of the D pin of every second scan flop, as an over-eager hold repair would
+# A delay cell is put in front of the D pin of every scan flop, as an over-eager hold repair would
 set block [ord::get_db_block]
 set db [ord::get_db]
 set delay_cell [$db findMaster HB4xp67_ASAP7_75t_R]
@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
   incr flops
   set data_pin [$inst findITerm D]
   set net [$data_pin getNet]
-  if {$flops % 2 || $net eq "NULL"} continue
+  if {$net eq "NULL"} continue
   $data_pin disconnect
   set delay [odb::dbInst_create $block $delay_cell "hold_damage_$added"]
   lassign [$inst getLocation] x y

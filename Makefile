@@ -129,7 +129,10 @@ include checks/checks.mk
 .PHONY: cts grt route repair final
 
 cts: place
-	$(STAGE) cts --output $(RESULTS)/4_cts.odb -- $(ORFS) FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) do-cts
+	$(STAGE) cts --output $(RESULTS)/4_cts.odb -- sh -c \
+	  "rm -f $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb && \
+	  $(ORFS) FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts run && \
+	  test -f $(RESULTS)/4_1_cts.odb && $(ORFS) do-4_cts"
 
 # Global and detailed routing are stages of their own, because each takes
 # about an hour at this size.

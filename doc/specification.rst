@@ -334,16 +334,19 @@ Floorplan
 The outline is rectangular with the west edge 1.6 times the north edge, sized so that standard cells, taps and macros
 fill 52% of the core at the floorplan. At WAYS = 3 the macros take 12 x 1,404.5 + 2 x 280.9 = 17,416 um2. With the
 12,605 um2 of synthesized standard cells (run r01) and about 300 um2 of taps, the core is
-(17,416 + 12,605 + 300) / 0.52 = 58,310 um2, which is 191 x 305 um, close to the plan's 190 x 304 um. The flow
-recomputes the outline from the synthesized area by the same formula.
+(17,416 + 12,605 + 300) / 0.52 = 58,310 um2, which is 191 x 305 um, close to the plan's 190 x 304 um. At RTL freeze
+the same formula, with the scan flops and taps of the frozen netlist, gave the die of runs r12 to r18, 202.61 x
+324.176 um with a core of 198.288 x 319.68 um, and the flow has taken that outline as fixed since.
 
 - West strip, about 47 um wide: the header pins, the clk_pkt input registers, the capture registers, the parser and
   the option walker. The 1,112 west pins spread along the whole edge in byte order on M4 and M6, with valid, last,
   ready and the verdict at mid-height beside clk_pkt and clk_core.
 - Table array, north-east, flush with the north and east core edges: three by three bank sites, each an MY and an R0
   macro facing each other across a 14 um channel that holds the site's negative-edge registers, read registers and
-  column stage. A site is 2 x 16.72 + 14 = 47.4 um wide and 84 um tall, so the array is 142 x 252 um and leaves
-  190 - 142 = 48 um for the west strip and 304 - 252 = 52 um for the south strip. Sites abut back to back, so no macro
+  column stage. A site is 2 x 16.72 + 14 = 47.4 um wide and 84 um tall. Rows of sites stand 2.16 um apart, because
+  the lowest read-data pin lies 48 nm above a macro's lower edge, within the M4 spacing of an abutting macro's
+  obstruction (eight router markers in run r18). The array is 142 x 256 um and leaves
+  190 - 142 = 48 um for the west strip and 304 - 256 = 48 um for the south strip. Sites abut back to back, so no macro
   pin faces another macro. The two banks of a way sit in one column where the grid allows, and the south-west site
   stays open for the check-and-learn logic, the hash and the buckets, where the header strip and the APB strip meet.
   With WAYS = 3, as built, the array is two columns of three sites and the check logic takes the freed width.
@@ -359,20 +362,120 @@ Power grid
 M1 to M7 carry signals and M8 and M9 the grid. The grid has M1 and M2 followpins, M5 straps over cells and macros
 (which also reach the macros' M4 supply pins), and an M8 and M9 mesh whose M9 straps are the block's supply pins. M6
 and M7 carry only via stacks. Static IR drop at the workload's power, with 3 mW for each 256x128 macro and 1 mW for
-each two-clock macro (38 mW of macros at WAYS = 3), must stay under 2% of the supply on each rail.
+each two-clock macro (38 mW of macros at WAYS = 3), must stay under 2% of the supply on each rail. The M5-to-M8 via
+stacks have four rows of cuts, which keeps their M6 pads within the layout deck's 0.64 um width rule, so the grid
+needs many of them: 1.2 um M8 straps every 5.4 um give each rail 2,183 stacks, and the drop read 1.03% (VDD) and
+0.92% (VSS) on run r18's placement with the sign-off currents (run r20, an estimate). We aim at 1.5% at most, since a
+parent's own drop adds to the block's.
 
 Clock trees, hold and scan
 --------------------------
 
-Each clock gets its own tree from its pin, with LVT clock buffers, M5 and above for the trunk, and double-spaced
-trunks. Macro clock pins hang on the register tree, not on a separate macro tree. The clk_pkt root is delayed to meet
-the clk_core tree within 80 ps, because scan shift and the phase toggle are timed on the same edge. Insertion must stay
-at or under 350 ps per clock, and skew at or under 80 ps within each domain and between clk_core and clk_pkt sinks.
+Each clock gets its own tree from its pin, built by our own script (flow/clock_tree.tcl) in place of the tree
+builder, from LVT cells. Insertion must stay at or under 350 ps per clock at every corner, and skew at or under 80 ps
+within each domain (registers and macro clock pins) and between clk_core and clk_pkt sinks. The clock pin slew must
+stay at or under 60 ps at TT. checks/clock_measure.tcl measures all three on the final layout, with the late derate of
+the constraints, so its insertion figures read about 5% above the nominal tree delay.
 
-The flow copies each clock gate for every group of at most 30 of its registers, chosen by location, so that no gated
-branch needs a deep tree of its own, and hangs each SRAM clock pin through a BUFx12 on the register leaf nearest to it
-after the tree is built. The first trees reached 311 to 403 ps of insertion and 92 ps of clk_core skew at SS (run r09),
-so both targets are still open.
+The tree has the same structure for every clock. Every register is clocked through exactly one leaf driver at the
+centre of its group, so gated and free registers sit at the same depth:
+
+- Free registers are grouped by location, at most 32 to a group and within 50 um of wire span, and each group gets
+  a BUFx12f. Groups are split at the widest gap between their registers, so that a leaf does not straddle a macro.
+- Each clock gate is the leaf driver of its own registers. A gate with more than one group of registers is copied,
+  with the same enable and test enable, once for each further group, and every copy is an ICGx8DC, whose delay
+  matches BUFx12f's within 1 ps at 20 to 30 fF at every corner. There is no buffer below a gate.
+- Each macro clock pin (25 fF) gets a BUFx16f of its own beside it.
+- Above the leaves, a BUFx24 at the clock port drives a BUFx24 at the centre of the leaves, and three levels of
+  BUFx24 below it split the leaves four ways each by count and location (64 last-level buffers for clk_core).
+- The nets of the root and of the first three levels run up to 100 um. They have twice the width and spacing on M5
+  to M7, and the router keeps every clock net that drives tree cells on M6 and M7, whose resistance is 12 ohm/um
+  against M5's 19.
+
+The registers of one clock gate are often spread among those of other gates (the 48 entries of the transaction table
+lie interleaved across one region), so copies of different gates share that region. There is no buffer and no
+non-default rule below a gate, which keeps that region's routing to the leaf nets themselves.
+
+In scan shift all three clocks pulse together, and the clk_pkt to clk_core capture (1,089 registers) is checked for
+hold on the same edge. clk_pkt has a twentieth of clk_core's registers, so its tree is shallower, and buffers at its
+root bring its mean arrival at SS up to clk_core's. clk_apb is asynchronous in function and is not delayed, so it
+arrives about 100 ps before clk_core. Its paths into the core clocks, which shift times on one edge, get hold repair
+instead: on the trial tree about 51 endpoints at FF (40 APB bridge access registers, the read-pointer and request
+synchronizer first stages, the reset clear and one scan output) need 1,641 ps of delay in all, some 160 cells.
+
+Clock-tree budget
+~~~~~~~~~~~~~~~~~
+
+The budget below is the latest clk_core sink at SS, with the late derate, from the port to the clock pin. It was
+measured on run r18's placed database with the tree above and a global route (run r22), where the router's layers and
+the trunk's non-default rule are known. The figures rest on the typical-only SRAM models only through the placement
+and are estimates before detailed routing.
+
+.. list-table:: Latest clk_core sink at SS after the global route (run r22, trial v5)
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Fanout
+     - Load, fF
+     - Stage delay, ps
+     - Arrival, ps
+   * - Port (its BUFx2 driver in the constraints)
+     -
+     - 1
+     - 2.8
+     - 11.1
+     - 11.1
+   * - Root, at the port
+     - BUFx24
+     - 1
+     - 14.6
+     - 32.3
+     - 43.4
+   * - Top, at the centre of the leaves
+     - BUFx24
+     - 4
+     - 54.0
+     - 42.6
+     - 86.1
+   * - Level 1 (about 100 um from the top)
+     - BUFx24
+     - 4
+     - 43.5
+     - 63.8
+     - 149.9
+   * - Level 2
+     - BUFx24
+     - 8
+     - 57.5
+     - 57.5
+     - 207.4
+   * - Level 3
+     - BUFx24
+     - 13
+     - 45.5
+     - 55.1
+     - 262.4
+   * - Leaf (a macro clock pin)
+     - BUFx16f
+     - 1
+     - 25.7
+     - 54.3
+     - 316.8
+   * - Wire to the pin
+     -
+     -
+     -
+     - 5.0
+     - 321.8
+
+The earliest clk_core sink arrives at 277.1 ps, so the skew inside clk_core is 44.7 ps, and the latest is 28 ps under
+the 350 ps target. Before its root delay clk_pkt arrives at 210.5 to 226.5 ps and clk_apb at 194.8 to 212.2 ps; the
+root delay brings clk_pkt's mean up to clk_core's, which leaves about 30 ps between the two domains' extremes. At FF
+clk_core arrives at 175.9 to 208.1 ps. The worst register clock pin slew at SS is 63.9 ps, which puts TT under the
+60 ps target. Each stage costs 40 to 60 ps at SS, so the depth of six cells sets the insertion, and a wire of 100 um
+between two stages costs about 20 ps even at double width on M6 and M7. The record of run r22 lists the trials
+behind these choices.
 
 Hold is met by design where it is cheap: the macro inputs by the negative-edge registers, and the capture registers by
 the phase rule. The remaining hold buffers (the clk_pkt input paths at the fast corner, scan and the other short
@@ -389,7 +492,8 @@ middle of its first chains, and each such piece follows a DLLx1 lockup latch on 
 clock pulses together in shift, so without the latch that flop would take, on the same pulse, the bit that its
 rising-edge neighbour has just taken, and the chain would lose a bit. A chain must shift exactly one cycle per scan
 flop, and lockup latches count for none.
-Synchronizer stages are kept out of the chains. Clock gates are ICGx1 with SE on scan_en.
+Synchronizer stages are kept out of the chains. Synthesis maps the clock gates to ICGx1 with SE on scan_en, and the
+clock tree makes each of them and its copies an ICGx8DC.
 
 Resets
 ------

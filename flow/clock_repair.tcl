@@ -1,88 +1,27 @@
-# After the clock tree: macro clock pins, clk_pkt root delay, timing repair
+# After the clock trees: scan order, root delays, timing repair
 
 set block [ord::get_db_block]
-
-# Register leaves of a clock tree
-# We follow the tree's buffers from the root net, stopping at clock gates, and
-# keep every net that clocks a register.
-proc register_leaves {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    set clocks_register 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} continue
-      if {[string match BUF* [$master getName]]} {
-        set output [[[$iterm getInst] findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
-        set clocks_register 1
-      }
-    }
-    if {$clocks_register} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# Macro clock pins
-# Each pin gets a BUFx12 of its own beside the leaf buffer nearest to it, on
-# the same input net, so the macro is clocked with the registers of that leaf.
-# On the leaf itself, the pin's 25 fF would make those registers late.
 set dbu [$block getDbUnitsPerMicron]
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set root [$block findNet $net_name]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  set nearest ""
-  set best_distance 0
-  foreach leaf [register_leaves $root] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best_distance} {
-      set nearest [$driver getInst]
-      set best_distance $distance
-    }
-  }
-  if {$nearest eq ""} {
-    $iterm connect $root
-    puts "Clock tree: $inst_name/$pin_name back on $net_name, which has no buffered leaf"
-    continue
-  }
-
-  set name [regsub -all {[^A-Za-z0-9_]+} "${inst_name}_$pin_name" _]
-  set buffer [odb::dbInst_create $block $macro_buffer "clock_leaf_$name"]
-  lassign [$nearest getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [odb::dbNet_create $block "clock_leaf_${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "Clock tree: %s/%s beside %s, %.1f um from the pin" $inst_name $pin_name \
-    [$nearest getName] [expr {double($best_distance) / $dbu}]]
-}
-global_connect
 
 # Scan chains by clock leaf
+source $::env(SCAN_RESTITCH_TCL)
+
+# Scan input buffers
+# The chains are stitched after the placer has buffered the ports, so each
+# scan input would meet its first flop with no buffer of its own (scan_in[7]
+# in run r18). Each gets a BUFx2, as buffer_ports gives every other input.
+estimate_parasitics -placement
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set box [$bterm getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location $location \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+}
+
 # The new chains start and end anywhere in the core, so their ports' nets are
 # long; repair_design buffers them before timing repair, which could not
 # (scan_out[0] at -674.5 ps when it was left to repair_timing).
-source $::env(SCAN_RESTITCH_TCL)
 estimate_parasitics -placement
 repair_design
 
@@ -91,12 +30,14 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Root delays
-# clk_pkt and clk_apb have a tenth of clk_core's registers or fewer, and their
-# trees come out shallower. In scan shift all three run as one clock, and
-# every path between them is checked for hold on the same edge. We add buffers
-# at the root of each until its mean arrival at the slow corner reaches
-# clk_core's, rather than repairing those paths one by one.
+# clk_pkt root delay
+# clk_pkt has a twentieth of clk_core's registers, and its tree comes out
+# shallower. Its capture into clk_core is checked for hold on the same edge in
+# scan shift, and the specification holds the skew between the two domains'
+# sinks to 80 ps, so we add buffers at its root until its mean arrival at the
+# slow corner reaches clk_core's. clk_apb is left as built: it is asynchronous
+# in function, and its paths into the core clocks that scan shift times on one
+# edge (about 50 endpoints) get hold repair below.
 source /opt/signoff/sdc.tcl
 proc delay_root {clock target} {
   set block [ord::get_db_block]
@@ -125,7 +66,6 @@ proc delay_root {clock target} {
 set core_arrival [mean_clock_arrival clk_core slow]
 puts [format "Clock tree: mean arrival of clk_core at SS %.1f ps" $core_arrival]
 delay_root clk_pkt $core_arrival
-delay_root clk_apb $core_arrival
 
 # Constraints on the built tree
 # ORFS has dropped SDC_FILE by now. The port budgets count from the mean clock

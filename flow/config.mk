@@ -64,17 +64,13 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # Clock tree
-# Every clock gets its own tree of LVT buffers from its port, with the
-# double-spaced non-default rule on the upper half of its levels. Clusters of
-# up to 30 sinks and trunk buffers 100 um apart give a shallower tree than the
-# defaults.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -apply_ndr half \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
-# The hook after the tree stitches the scan chains again by clock leaf.
+# Our own trees replace the tree builder (flow/cts.tcl): leaf buffers and
+# clock-gate copies beside their registers, under a balanced trunk from each
+# clock port. The hook after the trees stitches the scan chains again by clock
+# leaf and repairs timing.
+export CLOCK_STAGE_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export CLOCK_TREE_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+export CLOCK_REPAIR_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
 export SCAN_RESTITCH_TCL = $(FLOW_SCRIPTS)/scan_restitch.tcl
 
 # Routing
@@ -84,7 +80,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 # The router writes its violation report after every pass, so that a run
 # stopped on the way still shows where the violations lie.
-export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
+# Run r18 reached its last 8 violations at pass 9 and spent 55 more passes on
+# them, so the router stops after 30.
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1 -droute_end_iter 30
 # Timing is repaired on the extracted routed wires. Repair that adds cells, and
 # the router's pass over the nets it touched, run only with ROUTE_REPAIR_ROUTING
 # = 1 (see route_repair.tcl).

@@ -19,9 +19,11 @@ set_global_routing_layer_adjustment M3 0.35
 
 # Clock trunks
 # The router gives this range only to clock nets that drive the tree's own
-# buffers. The leaf nets stay on the signal layers, so the flops' clock pins
-# need no via stacks from M5.
-set_routing_layers -clock M5-M7
+# cells. M6 and M7 have two thirds of M5's resistance, and with the trunk's
+# double width the latest clk_core sink came 13 ps earlier at SS than with
+# M5 to M7 (337.5 against 350.4 ps on r18's placement, run r22). The leaf nets
+# stay on the signal layers, so the flops' clock pins need no via stacks.
+set_routing_layers -clock M6-M7
 
 # Repair after global routing
 # The stock repair after global routing stalled in runs r11 and r12 on a few

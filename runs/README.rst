@@ -6,8 +6,9 @@ Each run that decided something has a record beside this table. Slack is at the 
 SRAM Liberty (derated 10%) and are estimates where a macro path is involved. The layout pictures are drawn from each
 run's placed database by scripts/dump_layout.tcl and scripts/layout_picture.py.
 
-The RTL is frozen at commit 79ce41f, the RTL of runs r08 to r18. A later RTL change is recorded here with the report,
-review finding or failing test that called for it.
+The RTL was frozen at commit 79ce41f, the RTL of runs r08 to r18. A later RTL change is recorded here with the report,
+review finding or failing test that called for it: run r21 (the option walker's constant register bits, from the
+rtl check of run r18).
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +223,33 @@ review finding or failing test that called for it.
      -
      -
      - r19_mutants.rst
+   * - r20
+     - power grid variants on r18's placed database, with sign-off's currents
+     - 3
+     -
+     -
+     -
+     -
+     -
+     - IR drop 1.03% / 0.92% (estimate, M8 every 5.4 um)
+     - r20_power_grid.rst
+   * - r21
+     - synthesis and the rtl check on the option walker without constant register bits
+     - 3
+     - 85,839 synthesized
+     -
+     -
+     -
+     -
+     - 30,531 synthesized
+     - r21_walker_register.rst
+   * - r22
+     - clock-tree trials on r18's placed database, to the global route
+     - 3
+     -
+     -
+     -
+     - 0
+     -
+     - clk_core 277.1 to 321.8 ps at SS (estimate)
+     - r22_clock_tree_trials.rst

@@ -388,9 +388,9 @@ centre of its group, so gated and free registers sit at the same depth:
 - Each macro clock pin (25 fF) gets a BUFx16f of its own beside it.
 - Above the leaves, a BUFx24 at the clock port drives a BUFx24 at the centre of the leaves, and three levels of
   BUFx24 below it split the leaves four ways each by count and location (64 last-level buffers for clk_core).
-- The nets of the root and of the first three levels run up to 100 um. They have twice the width and spacing on M5
-  to M7, and the router keeps every clock net that drives tree cells on M6 and M7, whose resistance is 12 ohm/um
-  against M5's 19.
+- The nets of the root and of the first three levels run up to 100 um. They have twice the spacing, and the router
+  keeps every clock net that drives tree cells on M6 and M7, whose resistance is 12 ohm/um against M5's 19. Twice
+  the width is not an allowed width on M4 to M7, which take 1, 5, 9 and more times the minimum (run r23).
 
 The registers of one clock gate are often spread among those of other gates (the 48 entries of the transaction table
 lie interleaved across one region), so copies of different gates share that region. There is no buffer and no
@@ -474,7 +474,10 @@ the 350 ps target. Before its root delay clk_pkt arrives at 210.5 to 226.5 ps an
 root delay brings clk_pkt's mean up to clk_core's, which leaves about 30 ps between the two domains' extremes. At FF
 clk_core arrives at 175.9 to 208.1 ps. The worst register clock pin slew at SS is 63.9 ps, which puts TT under the
 60 ps target. Each stage costs 40 to 60 ps at SS, so the depth of six cells sets the insertion, and a wire of 100 um
-between two stages costs about 20 ps even at double width on M6 and M7. The record of run r22 lists the trials
+between two stages costs about 20 ps even at double width on M6 and M7. The trial had double-width trunks, which the
+router could not draw legally (run r23); at the global route the latest sink of a tree without them read 28 ps
+later on a faulty trial tree, so the budget above is about 20 to 30 ps short of the tree as built, and the falling
+edge, which the clock measurement also reads, arrives about 17 ps after the rising one. The record of run r22 lists the trials
 behind these choices.
 
 Hold is met by design where it is cheap: the macro inputs by the negative-edge registers, and the capture registers by

@@ -63,9 +63,24 @@ proc delay_root {clock target} {
   puts [format "Clock tree: %d delay buffers at the %s root, mean arrival at SS %.1f ps" $stages $clock $arrival]
 }
 
-set core_arrival [mean_clock_arrival clk_core slow]
-puts [format "Clock tree: mean arrival of clk_core at SS %.1f ps" $core_arrival]
-delay_root clk_pkt $core_arrival
+# The placement estimate puts every clock wire on M5, while the router keeps
+# the trunk on M6 and M7 and the leaves on the signal layers. In run r23 it
+# read clk_core 40 ps later than the global route did, and clk_pkt's root,
+# matched on it, came 45 ps late. So both clocks are read once on a global
+# route too, and clk_pkt's target on the placement estimate is moved by the
+# difference between the two readings.
+set core_placed [mean_clock_arrival clk_core slow]
+set pkt_placed [mean_clock_arrival clk_pkt slow]
+source $::env(FLOW_SCRIPTS)/global_route.tcl
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+set core_routed [mean_clock_arrival clk_core slow]
+set pkt_routed [mean_clock_arrival clk_pkt slow]
+estimate_parasitics -placement
+set target [expr {$core_routed - $pkt_routed + $pkt_placed}]
+puts [format "Clock tree: mean arrival at SS, placed and routed: clk_core %.1f and %.1f ps, clk_pkt %.1f and %.1f ps" \
+  $core_placed $core_routed $pkt_placed $pkt_routed]
+delay_root clk_pkt $target
 
 # Constraints on the built tree
 # ORFS has dropped SDC_FILE by now. The port budgets count from the mean clock

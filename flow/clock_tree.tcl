@@ -27,13 +27,14 @@ set trunk_buffers [lmap name {BUFx24 BUFx24 BUFx24 BUFx24} {$db findMaster ${nam
 # the platform's own clock estimate of 51 ohm/um is far above all of them.
 set_wire_rc -clock -layer M5
 
-# Wide trunk wires
+# Trunk spacing
 # The nets of the root and the first three trunk levels run up to 100 um
-# between buffers. They get twice the width and spacing on M5 to M7, which
-# halves their resistance; the router keeps clock nets that drive tree cells
-# on M6 and M7.
-create_ndr -name clock_trunk -width {M5 *2 M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
-set wide_levels 3
+# between buffers, and get twice the spacing on every layer, which cuts their
+# coupling. Twice the width is not an allowed width here (M4 to M7 take 1, 5,
+# 9 ... times the minimum), and in run r23 it left 1,034 RECTONLY markers on M5
+# after six passes of the router.
+create_ndr -name clock_trunk -spacing {M2 *2 M3 *2 M4 *2 M5 *2 M6 *2 M7 *2}
+set spaced_levels 3
 
 proc location {iterm} {
   set inst [$iterm getInst]
@@ -135,7 +136,7 @@ proc add_trunk {name items level} {
     incr index
   }
   set driver [add_driver $buffer $name A Y $children]
-  if {$level < $::wide_levels} {
+  if {$level < $::spaced_levels} {
     assign_ndr -ndr clock_trunk -net $name
   }
   return $driver

@@ -253,3 +253,14 @@ rtl check of run r18).
      -
      - clk_core 277.1 to 321.8 ps at SS (estimate)
      - r22_clock_tree_trials.rst
+   * - r23
+     - whole flow from an empty folder with our own trees; detailed route stopped in pass 7 (RECTONLY on the
+       double-width trunk)
+     - 3
+     - 85,839 synthesized
+     - -13.8 / -111.5 after global route
+     - +13.6 after global route
+     - 0
+     - 1,034 after pass 6 (22 min, 20.5 GB)
+     - hold cells 6,060 after the tree (2.57%) and 4,275 at the global route
+     - r23_own_trees_wide_trunk.rst

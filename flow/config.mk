@@ -89,6 +89,7 @@ export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1 -droute_end_iter
 export ROUTE_REPAIR_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export ROUTE_ECO_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 export ROUTE_SWAP_TCL = $(FLOW_SCRIPTS)/route_swap.tcl
+export NET_NAMES_TCL = $(FLOW_SCRIPTS)/net_names.tcl
 export ROUTE_REPAIR_ROUTING = 0
 
 # Final layout

@@ -3,6 +3,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
+source $::env(NET_NAMES_TCL)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set results $::env(RESULTS_DIR)

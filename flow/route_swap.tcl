@@ -26,6 +26,7 @@ if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
   puts "Route repair: $count threshold-voltage swaps made"
 }
 set block [ord::get_db_block]
+source $::env(NET_NAMES_TCL)
 
 # Every net with two or more pins must still have its wires.
 set unrouted 0

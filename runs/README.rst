@@ -264,3 +264,13 @@ rtl check of run r18).
      - 1,034 after pass 6 (22 min, 20.5 GB)
      - hold cells 6,060 after the tree (2.57%) and 4,275 at the global route
      - r23_own_trees_wide_trunk.rst
+   * - r24
+     - r23's placement with a double-spaced trunk, routed clean and through sign-off (void clock parasitics)
+     - 3
+     - 101,456 (sign-off)
+     - +2.6 / 0 after repair (flow constraints)
+     - -15.0 func, -45.6 shift (sign-off, void on clock nets)
+     - 0
+     - 0 after 7 passes (22 min 32 s, 20.5 GB)
+     - 17,445 (sign-off); hold cells 4.08% (void parasitics)
+     - r24_route_clean.rst

@@ -39,6 +39,7 @@ MOVED = {
     "ROUTE_REPAIR_TCL": ["repair"],
     "ROUTE_ECO_TCL": ["repair"],
     "ROUTE_SWAP_TCL": ["repair"],
+    "NET_NAMES_TCL": ["repair"],
     "ROUTE_REPAIR_ROUTING": ["repair"],
     "CORNERS": ["floorplan"],
     "SLOW_LIB_FILES": ["floorplan"],

@@ -274,3 +274,13 @@ rtl check of run r18).
      - 0 after 7 passes (22 min 32 s, 20.5 GB)
      - 17,445 (sign-off); hold cells 4.08% (void parasitics)
      - r24_route_clean.rst
+   * - r25
+     - r24's route with the nets renamed, repaired, finished and through sign-off (24 checks pass)
+     - 3
+     - 101,456 (sign-off)
+     - +2.2 / 0 (sign-off, SS)
+     - -9.9 shift at SS on one endpoint; function met at every corner (sign-off)
+     - 0
+     - 0
+     - 17,445 (sign-off); hold cells 4.08% (9,773 cells)
+     - r25_signoff_net_names.rst

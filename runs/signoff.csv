@@ -6,11 +6,12 @@ gesso_abi,core_area_um2,63388.7
 gesso_abi,die_area_um2,65681.3
 gesso_abi,excepted_endpoints,2522
 gesso_abi,exceptions,13
-gesso_abi,hold_slack_ns,-0.045623
+gesso_abi,hold_slack_ns,-0.009869
 gesso_abi,max_delays_ns,13.4133
 gesso_abi,multicycles,1
 gesso_abi,period_ns,0.853333
-gesso_abi,setup_slack_ns,0.002584
+gesso_abi,power_mw,122.701
+gesso_abi,setup_slack_ns,0.002199
 gesso_abi,synth_cells,85825
 gesso_abi,timed_endpoints,102686
 gesso_abi,wire_length_um,1.23965e+06

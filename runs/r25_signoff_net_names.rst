@@ -65,11 +65,21 @@ Our own checks on r25:
 The damaged cases of xprop, scan flush, the clock measurement, SLVT and utilization failed as they must in the same
 run; the hold-cell case was still running when this record was written.
 
-The cell-adding repair after routing (ROUTE_REPAIR_ROUTING=1) was tried on a copy of this run beside the sign-off:
-it split no clock leaf (the slow leaves are driven by clock-gate copies, which it leaves alone), added 8 slew and 5
-hold buffers and marked 292 nets for routing, and its router pass swept the whole die as before, reaching 24.6 GB in
-3.4 minutes of its first pass; the memory guard stopped it at 26.8 GB. Run alone, with the route now taking 23
-minutes at 20.5 GB, it should fit; that is the next trial.
+The cell-adding repair after routing (ROUTE_REPAIR_ROUTING=1) was tried twice on a copy of this run. It split no
+clock leaf (the slow leaves are driven by clock-gate copies, which it leaves alone), added 8 slew and 5 hold buffers
+and marked 292 nets for routing. Beside the sign-off run its router pass reached 24.6 GB in 3.4 minutes of the first
+pass and the memory guard stopped it at 26.8 GB. Run alone at 14 threads, the router's first pass stayed between 13
+and 25 GB, but it then reported 4,247 connectivity breaks, also on nets that the repair had not touched::
+
+    Error: checkConnectivity break, net hdr_data[929]
+    Segmentation fault ... /work/main/flow/route_repair.tcl
+
+and the session crashed. Destroying the touched nets' wires while the global router is in incremental mode has
+already been seen to strip other nets' wires (run r18); that is the first suspect, not yet checked.
+
+The hand-off views were built again on this run (``make handoff-views``), and ``make handoff-check`` passes: the LEF
+matches the GDS outline and pins, and the Liberty models match the layout's own timing of the boundary paths at SS
+and FF within 2 ps. doc/integration.rst still quotes run r18's figures.
 
 The insertion of clk_core and clk_pkt is 7 ps over 350 ps at SS. The trunk has lost the double width it had in the
 trials (an illegal width here), so the next step is a legal wide rule (5 times the minimum width on M6 and M7) or a

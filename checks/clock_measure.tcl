@@ -44,12 +44,24 @@ if {![info exists ::env(CLOCK_SESSION)]} {
   # and edge, so a missing file means a missing measurement. It leaves the
   # verdict as it is.
   if {[info exists ::env(CLOCK_TABLE)]} {
-    set expected [expr {[llength $corners] * [llength $modes] * 6}]
-    if {[llength $failed] > 0 || [llength $table_rows] != $expected} {
-      puts "note: no insertion table, [llength $table_rows] of $expected rows"
+    # Every session must give each clock a row for its rising edge, and a
+    # falling-edge row where some sink is timed on that edge.
+    set missing {}
+    foreach corner $corners {
+      foreach mode $modes {
+        foreach clock {clk_core clk_pkt clk_apb} {
+          if {[lsearch -exact -index 2 [lsearch -all -inline -exact -index 0 \
+                [lsearch -all -inline -exact -index 1 $table_rows $mode] $corner] $clock] < 0} {
+            lappend missing "$corner $mode $clock"
+          }
+        }
+      }
+    }
+    if {[llength $failed] > 0 || [llength $missing] > 0} {
+      puts "note: no insertion table, no rows for [join $missing {, }]"
     } else {
       set table [open $::env(CLOCK_TABLE).part w]
-      puts $table "# Clock insertion delay of gesso_abi in ps: the latest arrival of each clock edge at each sink,"
+      puts $table "# Clock insertion delay of gesso_abi in ps: the arrivals of each clock edge at the sinks that it times,"
       puts $table "# with the late derate of the constraints in [file normalize $::env(CLOCK_SDC_DIR)]"
       puts $table "# database [file normalize $::env(CLOCK_ODB)]"
       puts $table [format "%-6s %-6s %-9s %-5s %6s %8s %8s" corner mode clock edge sinks minimum maximum]
@@ -223,6 +235,38 @@ proc latency_at {pin_name clock_name} {
   return $found
 }
 
+# Active edges of a sink
+# A sink's insertion is read on the edges that time it: the edges of its
+# clock-to-output, latch-enable and setup or hold arcs in the library (rise for
+# SDFH and the macros, fall for SDFL, both for a DLL latch). The other edge
+# only sets the pulse width, which the sign-off command checks.
+set active_edges [dict create]
+proc active_edges {pin_name} {
+  global active_edges
+  set pin [sta::find_pin $pin_name]
+  set lib_cell [[$pin instance] liberty_cell]
+  set port_name [get_name [$pin liberty_port]]
+  set key "[get_name $lib_cell]/$port_name"
+  if {![dict exists $active_edges $key]} {
+    set edges {}
+    foreach arc_set [$lib_cell timing_arc_sets] {
+      if {[get_name [$arc_set from]] ne $port_name} continue
+      if {[$arc_set role] ni {{Reg Clk to Q} {Latch En to Q} setup hold}} continue
+      foreach arc [$arc_set timing_arcs] {
+        set edge [$arc from_edge_name]
+        if {$edge in {rise fall} && $edge ni $edges} {
+          lappend edges $edge
+        }
+      }
+    }
+    if {[llength $edges] == 0} {
+      stop "no clock arc of $key tells its active edge"
+    }
+    dict set active_edges $key $edges
+  }
+  return [dict get $active_edges $key]
+}
+
 # Measure each clock
 # Asking for the worst slack brings every arrival up to date before the path
 # iterators read them.
@@ -242,35 +286,58 @@ foreach clock [all_clocks] {
   }
 
   # Insertion and skew
+  # Skew is the spread of each edge over every sink, active there or not.
   set worst [dict create rise {} fall {}]
   set spread [dict create]
+  set insertion 0.0
+  set latest ""
   foreach sink $sinks {
     set found [latency_at $sink $name]
     if {[dict size $found] == 0} {
       miss "clock $name has no arrival at $sink"
       continue
     }
+    set edges [active_edges $sink]
     dict for {edge latency} $found {
       dict lappend spread $edge $latency
       dict lappend latencies "$name $edge" $latency
+      if {$edge in $edges} {
+        dict lappend spread "$edge active" $latency
+        if {$latency > $insertion} {
+          set insertion $latency
+          set latest "$sink ($edge)"
+        }
+      }
       if {[dict get $worst $edge] eq "" || $latency > [lindex [dict get $worst $edge] 0]} {
         dict set worst $edge [list $latency $sink]
       }
     }
+    foreach edge $edges {
+      if {![dict exists $found $edge]} {
+        miss "clock $name has no $edge arrival at $sink"
+      }
+    }
   }
-  set insertion 0.0
   set skew 0.0
-  dict for {edge values} $spread {
+  foreach edge {rise fall} {
+    if {![dict exists $spread $edge]} continue
+    set values [dict get $spread $edge]
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
-    set insertion [expr {max($insertion, $high)}]
     set skew [expr {max($skew, $high - $low)}]
     lassign [dict get $worst $edge] latency sink
     puts [format "clock %s %s edge: %d sinks, latency %.1f to %.1f ps, latest at %s" $name $edge [llength $values] $low $high $sink]
-    puts [format "table: %s %s %d %.1f %.1f" $name $edge [llength $values] $low $high]
+    set active [expr {[dict exists $spread "$edge active"] ? [dict get $spread "$edge active"] : {}}]
+    if {[llength $active] > 0} {
+      set active_low [tcl::mathfunc::min {*}$active]
+      set active_high [tcl::mathfunc::max {*}$active]
+      puts [format "clock %s %s edge where active: %d sinks, latency %.1f to %.1f ps" $name $edge \
+        [llength $active] $active_low $active_high]
+      puts [format "table: %s %s %d %.1f %.1f" $name $edge [llength $active] $active_low $active_high]
+    }
   }
-  puts [format "clock %s: %d sinks (%d macro pins), %d tree pins, insertion %.1f ps, skew %.1f ps" \
-    $name [llength $sinks] $macros [llength $tree_pins] $insertion $skew]
+  puts [format "clock %s: %d sinks (%d macro pins), %d tree pins, insertion %.1f ps at %s, skew %.1f ps" \
+    $name [llength $sinks] $macros [llength $tree_pins] $insertion $latest $skew]
   if {$insertion > $insertion_limit} {
     miss [format "clock %s insertion %.1f ps over %.0f ps" $name $insertion $insertion_limit]
   }

@@ -62,6 +62,21 @@ if {$cell_area == 0.0} {
   stop "the database holds no standard cell"
 }
 
+# Over the limit, the check fails before the causes are sought, because that
+# search follows a timing path through every cell and took two hours on the
+# 12,000 cells of the damaged case.
+set hold_area 0.0
+foreach entry $hold_cells {
+  set hold_area [expr {$hold_area + [lindex $entry 1]}]
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+if {$share >= $limit} {
+  puts [format "hold cells %d, %.2f um2 of %.2f um2 standard-cell area (%.2f%%), limit %.0f%%, causes not sought" \
+    [llength $hold_cells] $hold_area $cell_area $share $limit]
+  puts "error: hold cells take more area than the specification allows"
+  finish FAIL [format %.2f $share]
+}
+
 # Loads behind a cell, through buffers, inverters and delay cells
 proc loads_behind {inst} {
   set loads {}

@@ -89,7 +89,14 @@ set outside [at_mean_arrival clk_core_shift]
 set_input_delay {*}$outside -max 3000 -add_delay [get_ports rst_core_n]
 set_input_delay {*}$outside -max 3000 -add_delay $test_inputs
 set_input_delay {*}$outside -min 0 -add_delay [get_ports rst_core_n]
-set_input_delay {*}$outside -min 0 -add_delay $test_inputs
+set_input_delay {*}$outside -min 0 -add_delay [get_ports {scan_en test_mode}]
+
+# The scan inputs are repaired for hold 25 ps earlier than shift mode times
+# them. Their arrival counts from clk_core's mean, and chains that start in
+# clk_pkt see that clock's routed tree come later than the global route's
+# estimate of it: in run r25 a path repaired to +9.8 ps there missed by 9.9 ps
+# at sign-off (scan_in[14], SS).
+set_input_delay {*}$outside -min -25 -add_delay [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 3000 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 -add_delay [get_ports {scan_out[*]}]
 

@@ -8,19 +8,24 @@ set dbu [$block getDbUnitsPerMicron]
 # Every register is clocked through exactly one leaf driver: a buffer, or a copy
 # of its clock gate, so gated and free registers sit at the same depth. BUFx12f
 # and ICGx8DC have the same delay within 1 ps at 20 to 30 fF at every corner.
-# A leaf holds at most 28 clock pins within 40 um of wire span, which keeps the
-# clock pin slew near 60 ps at SS on the signal layers. Above the leaves, a
+# A leaf holds at most 24 clock pins within 35 um of wire span, which keeps the
+# clock pin slew under 60 ps at TT on the signal layers (run r25's leaves of 28
+# pins within 40 um reached 60.1 ps). Above the leaves, a
 # top buffer and three levels split them four, four and eight ways. The sizes
 # are derived in the specification's clock-tree budget.
-set leaf_size 28
-set leaf_span [expr {40 * $dbu}]
-set gate_span [expr {40 * $dbu}]
-set macro_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
-set leaf_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
-set leaf_gate [$db findMaster ICGx8DC_ASAP7_75t_L]
-set root_buffer [$db findMaster BUFx24_ASAP7_75t_L]
+#
+# Tree cells are SLVT. With LVT cells, run r25's routed tree reached 356.3 ps
+# at SS on the falling edge of its negative-edge table registers; the same
+# tree in SLVT cells reads 314.0 ps. They are under 2% of the cells.
+set leaf_size 24
+set leaf_span [expr {35 * $dbu}]
+set gate_span [expr {35 * $dbu}]
+set macro_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+set leaf_gate [$db findMaster ICGx8DC_ASAP7_75t_SL]
+set root_buffer [$db findMaster BUFx24_ASAP7_75t_SL]
 set trunk_fanouts {4 4 8}
-set trunk_buffers [lmap name {BUFx24 BUFx24 BUFx24 BUFx24} {$db findMaster ${name}_ASAP7_75t_L}]
+set trunk_buffers [lmap name {BUFx24 BUFx24 BUFx24 BUFx24} {$db findMaster ${name}_ASAP7_75t_SL}]
 
 # Until the global route, clock wires are estimated with M5's resistance
 # (19 ohm/um), between the leaf nets' signal layers and the trunk's M6 and M7;
@@ -101,8 +106,10 @@ proc groups_of_count {items count} {
 }
 
 # A driver at the centre of its loads, on a new clock net
+# A net never takes its driver's name: OpenSTA's SPEF reader cannot find a net
+# named like an instance.
 proc drive_loads {inst output_pin name loads} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm $output_pin] connect $net
   foreach load $loads {
@@ -137,7 +144,7 @@ proc add_trunk {name items level} {
   }
   set driver [add_driver $buffer $name A Y $children]
   if {$level < $::spaced_levels} {
-    assign_ndr -ndr clock_trunk -net $name
+    assign_ndr -ndr clock_trunk -net ${name}_net
   }
   return $driver
 }
@@ -226,7 +233,7 @@ foreach clock {clk_core clk_pkt clk_apb} {
   set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax])}]
   set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax])}]
   set root_pin [add_driver $root_buffer ${clock}_root A Y [list $top]]
-  assign_ndr -ndr clock_trunk -net ${clock}_root
+  assign_ndr -ndr clock_trunk -net ${clock}_root_net
   set root_inst [[lindex $root_pin 0] getInst]
   $root_inst setLocation $x $y
   [lindex $root_pin 0] connect $root

@@ -1,8 +1,11 @@
 # Repair after global routing, with routed parasitics
 
 # Slew, capacitance and fanout
+# Routed and extracted nets came out up to 10% slower than this estimate (run
+# r25: 14 pins of one net at 0.352 ns against 0.32 ns), so slew and
+# capacitance keep a margin here.
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -47,11 +47,11 @@ if {![info exists ::env(CLOCK_SESSION)]} {
     # Every session must give each clock a row for its rising edge, and a
     # falling-edge row where some sink is timed on that edge.
     set missing {}
+    set table_rows_keys [lmap row $table_rows {lrange $row 0 3}]
     foreach corner $corners {
       foreach mode $modes {
         foreach clock {clk_core clk_pkt clk_apb} {
-          if {[lsearch -exact -index 2 [lsearch -all -inline -exact -index 0 \
-                [lsearch -all -inline -exact -index 1 $table_rows $mode] $corner] $clock] < 0} {
+          if {[lsearch -exact $table_rows_keys [list $corner $mode $clock rise]] < 0} {
             lappend missing "$corner $mode $clock"
           }
         }

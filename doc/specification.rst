@@ -372,22 +372,30 @@ Clock trees, hold and scan
 --------------------------
 
 Each clock gets its own tree from its pin, built by our own script (flow/clock_tree.tcl) in place of the tree
-builder, from LVT cells. Insertion must stay at or under 350 ps per clock at every corner, and skew at or under 80 ps
+builder, from SLVT cells. Insertion must stay at or under 350 ps per clock at every corner, and skew at or under 80 ps
 within each domain (registers and macro clock pins) and between clk_core and clk_pkt sinks. The clock pin slew must
 stay at or under 60 ps at TT. checks/clock_measure.tcl measures all three on the final layout, with the late derate of
-the constraints, so its insertion figures read about 5% above the nominal tree delay.
+the constraints, so its insertion figures read about 5% above the nominal tree delay. A sink's insertion is read on
+the edge that times it (the rising edge at SDFH flops and macro clock pins, the falling edge at SDFL flops, both at a
+lockup latch). Skew is read on each edge over every sink, which is the stricter reading.
+
+The tree cells were LVT until run r25, whose routed tree reached 356.3 ps at SS on the falling edge of the
+negative-edge table registers. The same tree with its cells swapped to their SLVT twins (same footprint and pins)
+read 314.0 ps on the same parasitics, and its worst clock pin slew at TT fell from 60.1 to 58.0 ps. The tree takes
+about 2,100 cells, some 2% of the block's, which the SLVT limit of 35% easily allows.
 
 The tree has the same structure for every clock. Every register is clocked through exactly one leaf driver at the
 centre of its group, so gated and free registers sit at the same depth:
 
-- Free registers are grouped by location, at most 32 to a group and within 50 um of wire span, and each group gets
+- Free registers are grouped by location, at most 24 to a group and within 35 um of wire span, and each group gets
   a BUFx12f. Groups are split at the widest gap between their registers, so that a leaf does not straddle a macro.
 - Each clock gate is the leaf driver of its own registers. A gate with more than one group of registers is copied,
   with the same enable and test enable, once for each further group, and every copy is an ICGx8DC, whose delay
-  matches BUFx12f's within 1 ps at 20 to 30 fF at every corner. There is no buffer below a gate.
+  matches BUFx12f's within 2.5 ps at 20 to 30 fF at every corner. There is no buffer below a gate.
 - Each macro clock pin (25 fF) gets a BUFx16f of its own beside it.
 - Above the leaves, a BUFx24 at the clock port drives a BUFx24 at the centre of the leaves, and three levels of
-  BUFx24 below it split the leaves four ways each by count and location (64 last-level buffers for clk_core).
+  BUFx24 below it split the leaves four, four and eight ways by count and location (128 last-level buffers for
+  clk_core).
 - The nets of the root and of the first three levels run up to 100 um. They have twice the spacing, and the router
   keeps every clock net that drives tree cells on M6 and M7, whose resistance is 12 ohm/um against M5's 19. Twice
   the width is not an allowed width on M4 to M7, which take 1, 5, 9 and more times the minimum (run r23).

@@ -2120,6 +2120,128 @@ module gesso_abi_tb;
     release_all(hosts, addresses);
   endtask
 
+  // Model entry of a binding
+  function automatic int binding_entry(host_t host, logic [31:0] address);
+    int found;
+    found = -1;
+    foreach (model.entries[e])
+      if (model.key_equal(model.entries[e], host.mac, 12'(host.vlan), 5'(host.port))
+          && model.entries[e].address == {96'h0, address}) found = e;
+    return found;
+  endfunction
+
+  // The walk's first move writes its copy with a double error, while the three exit hosts of the circle are checked
+  // in turn, so that a check finds the copy uncorrectable and retires it while the walk still runs. The interface
+  // leaves open whether the walk then stops or completes, so either outcome is taken as long as the events, the
+  // counters and the other bindings agree with it. The exit that moved first is not checked. Its binding is lost,
+  // because the next move overwrites the original before the retire of the copy is written.
+  task automatic relocation_copy_error();
+    host_t hosts[$];
+    logic [31:0] addresses[$];
+    host_t key;
+    logic [31:0] value;
+    logic [127:0] a;
+    logic [127:0] b;
+    expected_event_t record;
+    int copy_way[3];
+    int hit;
+    int failed;
+    int entry;
+
+    relocation_circle(9, hosts, addresses, 0);
+    key = hosts[6];
+    set_ctrl(0);
+    relocation_xid++;
+    void'(send(abi_frames::dhcp_frame(key.port, key.vlan, key.mac, 0, DHCP_REQUEST, relocation_xid, key.mac, 0, 0, 1,
+                                      addresses[6]), REASON_DHCP_CLIENT));
+    checkpoint("walk with an uncorrectable copy, setup");
+
+    // The model is told that any exit may be gone from now on, and BINDINGS gets a slack of one until the
+    // releases, because the exit that moves first is drawn by the walk. Exits F, G and Z sit in ways 0, 1 and 2
+    // and move to the lowest of their free ways.
+    for (int e = 0; e < 3; e++) begin
+      copy_way[e] = e == 0 ? 1 : 0;
+      entry = binding_entry(hosts[3 + e], addresses[3 + e]);
+      model.entries[entry].retired = 1;
+      model.entries[entry].out_low = core_cycles;
+      model.entries[entry].out_high = core_cycles + 64'd1_000_000_000;
+      model.retired_entries++;
+    end
+    model.bindings_slack++;
+
+    // Error on the first move
+    reg_write(REG_INJECT, {14'h0, 1'b1, 7'd31, 1'b1, 7'd30, 1'b0, 1'b1});
+    void'(send(abi_frames::dhcp_frame(SERVER_PORT, key.vlan, SERVER_MAC, 1, DHCP_ACK, relocation_xid, key.mac, 0,
+                                      addresses[6], 0, 0, 1, 86400), REASON_DHCP_SERVER_OK));
+    for (int i = 0; i < 45; i++)
+      void'(send(abi_frames::ipv4_frame(hosts[3 + i % 3].port, hosts[3 + i % 3].vlan, hosts[3 + i % 3].mac,
+                                        addresses[3 + i % 3], 32'h0a63_0001), -1));
+    settle(0);
+
+    // Events and counters
+    hit = -1;
+    failed = 0;
+    reg_read(REG_EVQ_COUNT, value);
+    for (int i = 0; i < value[7:1]; i++) begin
+      read_event(a, b);
+      if (a[3:0] == EVENT_ECC_ERROR && hit < 0) begin
+        for (int e = 0; e < 3; e++)
+          if (b[19:17] == 3'(copy_way[e]) && b[16:8] == slot_index(hosts[3 + e], copy_way[e]) && b[20] == 0) hit = e;
+        if (hit < 0) fail($sformatf("copy error: ECC_ERROR names no exit's copy slot: %s", event_text(a, b)));
+      end else if (a[3:0] == EVENT_LEARN_FAIL && !failed) begin
+        failed = 1;
+        record = model.event_record(EVENT_LEARN_FAIL, key.mac, 12'(key.vlan), 5'(key.port), 0, {96'h0, addresses[6]});
+        record.a_mask[111:80] = '1;
+        record.a[111:80] = 86400;
+        checks++;
+        if (((a ^ record.a) & record.a_mask) != 0 || ((b ^ record.b) & record.b_mask) != 0)
+          fail($sformatf("copy error: LEARN_FAIL with wrong fields: %s", event_text(a, b)));
+      end else begin
+        fail($sformatf("copy error: unexpected event %s", event_text(a, b)));
+      end
+    end
+    checks++;
+    if (hit < 0) fail("copy error: no ECC_ERROR for the copy");
+    model.events.delete();
+    model.events_queued = 0;
+    reg_read(REG_COUNTERS + 12'(4 * COUNT_ECC_FATAL), value);
+    expect_equal(value, 1, "copy error: CNT_ECC_UNCORRECTABLE");
+    model.count_cleared(COUNT_ECC_FATAL);
+    reg_read(REG_COUNTERS + 12'(4 * COUNT_LEARN_FAIL), value);
+    expect_equal(value, failed, "copy error: CNT_LEARN_FAIL against the LEARN_FAIL event");
+    model.count_cleared(COUNT_LEARN_FAIL);
+    if (failed) $display("%0t ps: copy error: exit %0d moved first and lost its copy, the walk stopped", $time, hit);
+    else $display("%0t ps: copy error: exit %0d moved first and lost its copy, the walk placed the key", $time, hit);
+
+    // Bindings after the walk
+    for (int e = 0; e < 3; e++) begin
+      if (e == hit) continue;
+      entry = binding_entry(hosts[3 + e], addresses[3 + e]);
+      model.entries[entry].retired = 0;
+    end
+    if (failed) begin
+      entry = binding_entry(key, addresses[6]);
+      model.entries[entry].retired = 1;
+      model.entries[entry].out_low = core_cycles;
+      model.entries[entry].out_high = core_cycles;
+      model.retired_entries++;
+    end
+    void'(send(abi_frames::ipv4_frame(key.port, key.vlan, key.mac, addresses[6], 32'h0a63_0001),
+               failed ? REASON_NO_BINDING : REASON_BOUND));
+    for (int i = 0; i < 6; i++) if (hit < 0 || i != 3 + hit) expect_bound(hosts[i], addresses[i]);
+    checkpoint("walk with an uncorrectable copy");
+
+    // Releases
+    if (hit >= 0) begin
+      hosts.delete(3 + hit);
+      addresses.delete(3 + hit);
+    end
+    release_all(hosts, addresses);
+    model.bindings_slack--;
+    set_ctrl(CTRL_AGING | CTRL_SCRUB);
+    checkpoint("walk with an uncorrectable copy, released");
+  endtask
+
   task automatic relocation_cases();
     host_t hosts[$];
     logic [31:0] addresses[$];
@@ -2130,6 +2252,7 @@ module gesso_abi_tb;
     end
     relocation_dead_end();
     relocation_with_requests();
+    relocation_copy_error();
   endtask
 
   // Rate limiter
@@ -2906,6 +3029,51 @@ module gesso_abi_tb;
         unused = send(abi_frames::ipv4_frame(hash_ports[k], hash_vlans[k], hash_macs[k], {8'd10, 8'(90 + k), 8'd0, 8'(a)},
                                              32'h0a63_0001), REASON_BOUND);
     checkpoint("events hash keys");
+    events_behind_kept_event();
+  endtask
+
+  // Two learn events three core cycles apart, from an install that first clears an uncorrectable slot, while
+  // advertisements raise an ND conflict in every clk_pkt cycle. The second learn event then meets a conflict
+  // event that the merger keeps while the writer is busy with record B of the first one.
+  task automatic events_behind_kept_event();
+    logic [47:0] mac;
+    int vlan;
+    int unused;
+
+    // Aging and scrub are turned off, so that only the install's own read finds the planted error. The DAD time
+    // is raised to eight seconds, because one second could end at the next tick.
+    set_ctrl(CTRL_ND_LEARN);
+    reg_write(REG_ND_DAD_TIME, 8);
+    model.nd_dad_time = 8;
+    mac = host_mac(10, 1);
+    vlan = port_vlan(10);
+    for (int a = 1; a <= 2; a++)
+      unused = send(abi_frames::dhcp_frame(10, vlan, mac, 0, DHCP_REQUEST, 32'hee60_0000 + 32'(a), mac, 0, 0, 1,
+                                           host_ip(10, a)), REASON_DHCP_CLIENT);
+    for (int i = 0; i < 8; i++)
+      unused = send(abi_frames::nd_frame(11 + i, port_vlan(11 + i), host_mac(11 + i, 1), 128'h0, 135,
+                                         host_ip6(11 + i, 1)), REASON_ND_PENDING);
+
+    // Planted double error
+    arm_injection(0, 30, 31);
+    unused = send(abi_frames::dhcp_frame(SERVER_PORT, vlan, SERVER_MAC, 1, DHCP_ACK, 32'hee60_0001, mac, 0,
+                                         host_ip(10, 1), 0, 0, 1, 86400), REASON_DHCP_SERVER_OK);
+    settle(0);
+
+    // Second address, then advertisements
+    unused = send(abi_frames::dhcp_frame(SERVER_PORT, vlan, SERVER_MAC, 1, DHCP_ACK, 32'hee60_0002, mac, 0,
+                                         host_ip(10, 2), 0, 0, 1, 86400), REASON_DHCP_SERVER_OK);
+    for (int i = 0; i < 8; i++)
+      unused = send(abi_frames::nd_frame(11 + i, port_vlan(11 + i), host_mac(11 + i, 2), host_ip6(11 + i, 2), 136,
+                                         host_ip6(11 + i, 1)), REASON_NO_BINDING);
+    settle(0);
+    for (int a = 1; a <= 2; a++)
+      unused = send(abi_frames::ipv4_frame(10, vlan, mac, host_ip(10, a), 32'h0a63_0001),
+                    a == 1 ? REASON_ADDRESS_MISMATCH : REASON_BOUND);
+    checkpoint("events behind a kept event");
+    reg_write(REG_ND_DAD_TIME, 1);
+    model.nd_dad_time = 1;
+    set_ctrl(CTRL_AGING | CTRL_SCRUB);
   endtask
 
   // Resets

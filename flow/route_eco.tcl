@@ -1,5 +1,5 @@
-# Repair that adds cells after detailed routing, and routing of the nets it
-# touched; sourced by route_repair.tcl on the extracted routed database
+# Repair that adds cells after detailed routing, and a new detailed route;
+# sourced by route_repair.tcl on the extracted routed database
 
 # Pins and places of every net
 # A net whose cells changed, moved or were resized loses its wires below, so
@@ -104,9 +104,13 @@ global_connect
 
 # Repair
 # Slew and capacitance come first, then setup, then hold with a margin of
-# 5 ps, since the repaired nets are routed again after it.
+# 5 ps, since the repaired nets are routed again after it. The cell list of the
+# flow must be set again in this session: without it, repair_design took
+# HB1xp67 delay cells as wire buffers (180 ps into 21 fF, -89.9 ps at SS in a
+# trial on run r25).
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 5 -verbose
 repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
   puts "Route repair: hold stopped: $message"
@@ -132,22 +136,34 @@ check_placement -verbose
 global_connect
 
 # Nets to route again
+# Once any net has a new guide, the router takes every net from its guide:
+# on run r25 it ran track assignment over the whole die on top of the old
+# wires and then found 4,247 nets broken between old and new wires, many of
+# them untouched. So every wire is removed, and the whole design is routed
+# again from the guides of the incremental global route.
 set changed 0
 set cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  if {!([dict exists $before $name] && [dict get $before $name] eq [net_pins $net])} {
+    incr changed
+  }
+}
+puts "Route repair: $cells new cells, $changed nets changed"
+global_route -end_incremental
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr removed
   }
-  incr changed
 }
-puts "Route repair: $cells new cells, $changed nets to route again"
-global_route -end_incremental
+puts "Route repair: wires of $removed nets removed"
 
-# Detailed routing of the changed nets
+# Detailed routing
 set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : ""}]
 detailed_route -output_drc $reports/5_2_repair_drc.rpt {*}$route_args
 if {[repair_antennas]} {

@@ -284,3 +284,23 @@ rtl check of run r18).
      - 0
      - 17,445 (sign-off); hold cells 4.08% (9,773 cells)
      - r25_signoff_net_names.rst
+   * - r27
+     - bench and mutant draw on the RTL of run r21 (work tree after commit 68ac0db)
+     - 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - r27_bench_survivors.rst
+   * - r28
+     - run r25's route with the cell-adding repair and a new detailed route (trial, 4 threads)
+     - 3
+     - 101,456 + 24
+     - -89.9 / -6,757.9 (flow view, HB1xp67 wire buffer)
+     - +5.4 (flow view)
+     - 0
+     - 0 after 6 passes (69 min 33 s at 4 threads, 23.0 GB)
+     -
+     - r28_route_eco_trial.rst

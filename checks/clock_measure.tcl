@@ -291,6 +291,7 @@ foreach clock [all_clocks] {
   set spread [dict create]
   set insertion 0.0
   set latest ""
+  set unseen 0
   foreach sink $sinks {
     set found [latency_at $sink $name]
     if {[dict size $found] == 0} {
@@ -313,10 +314,17 @@ foreach clock [all_clocks] {
       }
     }
     foreach edge $edges {
-      if {![dict exists $found $edge]} {
+      if {[dict exists $found $edge]} continue
+      if {$mode eq "shift"} {
+        incr unseen
+      } else {
         miss "clock $name has no $edge arrival at $sink"
       }
     }
+  }
+  if {$unseen > 0} {
+    puts "note: clock $name has no arrival on an active edge at $unseen sinks in shift, where OpenSTA passes\
+      no rising edge through a clock gate whose SE is held at 1; function mode measures them"
   }
   set skew 0.0
   foreach edge {rise fall} {

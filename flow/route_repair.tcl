@@ -70,6 +70,31 @@ if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin 2 -repair_tns 100 -verbose
 
+  # Size changes
+  # The swap move may also take a cell of another size with the same function
+  # (BUFx10 to BUFx12f at place18019 in run r26), whose pins lie elsewhere, so
+  # the routed wires missed them and sign-off found an open net. Such a cell
+  # gets its own master back and is left alone, and the repair runs again.
+  proc base_name {master_name} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
+  }
+  for {set round 0} {1} {incr round} {
+    set resized {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name]} continue
+      set original [dict get $masters $name]
+      if {[base_name $original] ne [base_name [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $original]
+        set_dont_touch [get_cells $name]
+        lappend resized $name
+      }
+    }
+    puts "Route repair: [llength $resized] cells of another size taken back ([join $resized { }])"
+    if {[llength $resized] == 0 || $round == 2} break
+    repair_timing -setup -sequence vt_swap -setup_margin 2 -repair_tns 100 -verbose
+  }
+
   # Slew
   # The driver of a net over its slew limit takes its fastest threshold
   # voltage, which has the same footprint and pins.

@@ -19,6 +19,10 @@ if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
     if {$inst eq "NULL" || $master eq "NULL"} {
       error "Route repair: cannot swap $name to $master_name"
     }
+    set current [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $current {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]} {
+      error "Route repair: $name would change size from $current to $master_name, which its wires do not fit"
+    }
     $inst swapMaster $master
     incr count
   }

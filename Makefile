@@ -239,6 +239,14 @@ $(HANDOFF_WORK)/model/gesso_abi.%.sdc: constraints/gesso_abi.%.sdc
 	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $< > $@
 	! grep -n 'set_driving_cell\|set_load' $@
 
+# The shift models and insertion rows also leave scan_en free. OpenSTA passes no
+# rising edge through a clock gate whose SE is held at 1, which left 12,303 gated
+# flops unclocked and the shift models of run r26 without arcs at 15 scan ports.
+$(HANDOFF_WORK)/model/gesso_abi.shift.sdc: constraints/gesso_abi.shift.sdc
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell /d' -e '/^set_load /d' -e '/^set_case_analysis 1 \[get_ports scan_en\]/d' $< > $@
+	! grep -n 'set_driving_cell\|set_load\|get_ports scan_en\]$$' $@
+
 $(HANDOFF_WORK)/reference/gesso_abi.%.sdc: constraints/gesso_abi.%.sdc
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell /d' $< > $@

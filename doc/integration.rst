@@ -4,7 +4,9 @@ Integration notes
 Gesso-ABI is delivered to the switch's top level as one hard block, ``gesso_abi``, of 202.61 x 324.176 um in ASAP7. It
 has 1,230 signal pins on its west and south edges, two supply pins on M9, and uses M1 to M7 for its own routing. These
 notes give what the integrating team needs beyond the interface document. Every figure below comes from the final
-database of run r18, which is not signed off, so the figures will change with the next layout.
+layout of run r30 (commit e607b99), which is not signed off. Run r30 took the routed layout of run r26 (the first
+build from an empty folder, commit 68ac0db) and repaired it again after routing, so its pins, trees and wires are
+those of run r26.
 
 Pins
 ----
@@ -13,7 +15,7 @@ Pins sit on the die edge, 0.24 um deep. The west edge holds the header link, the
 resets, the south edge the APB interface, clk_apb, its reset and the test ports. Nothing is placed on the north or east
 edge, where the table macros are flush with the core.
 
-.. list-table:: Signal pins by edge and layer (run r18)
+.. list-table:: Signal pins by edge and layer (run r30)
    :header-rows: 1
 
    * - Edge
@@ -53,50 +55,70 @@ aligned with clk_core's. The block relies on that relation, because beats cross 
 rule, without synchronizers, and the core's reset comes from a clk_pkt register. No divider or gate may be added between
 the two pins. clk_apb is asynchronous to both and may have any phase.
 
-The table below gives the insertion delay of each clock from its pin to the block's registers and macro clock pins: the
-earliest and the latest arrival of the rising edge over all sinks, with the pin driven by an ideal edge. The figures
-carry the 5% late derate of the constraints. Shift mode has the same figures, except that the rising edge of clk_core
-reaches only the 10,600 ungated sinks there.
+The table below gives the insertion delay of each clock from its pin to the block's registers and macro clock pins, with
+the pin driven by an ideal edge: the earliest and the latest arrival of each edge over the sinks that the edge times.
+The rising edge is read at the rising-edge flops and the macro clock pins, the falling edge at the falling-edge
+registers in front of the table and event-queue macros, and both edges at the four lockup latches of the scan chains.
+clk_pkt has no falling-edge sinks. The figures carry the 5% late derate of the constraints. The tree cells are SLVT,
+apart from four BUFx2 delay buffers at the clk_pkt pin that bring its mean arrival up to clk_core's.
 
-.. list-table:: Insertion delay in ps, func mode, rising edge (run r18)
+.. list-table:: Insertion delay in ps, func mode (run r30)
    :header-rows: 1
 
    * - Clock
+     - Edge
      - Sinks
      - SS
      - TT
      - FF
    * - clk_core
-     - 22,903
-     - 254.5 to 333.2
-     - 191.9 to 264.0
-     - 155.5 to 224.9
+     - rising
+     - 21,116
+     - 217.6 to 261.2
+     - 175.8 to 216.3
+     - 154.9 to 194.3
+   * - clk_core
+     - falling
+     - 1,793
+     - 247.1 to 278.6
+     - 198.7 to 228.2
+     - 174.2 to 204.1
    * - clk_pkt
+     - rising
      - 1,119
-     - 324.9 to 390.3
-     - 238.7 to 296.6
-     - 188.3 to 242.7
+     - 256.4 to 270.7
+     - 198.0 to 211.0
+     - 166.4 to 178.8
    * - clk_apb
-     - 264
-     - 346.3 to 360.5
-     - 251.0 to 265.1
-     - 195.1 to 209.4
+     - rising
+     - 257
+     - 140.1 to 156.5
+     - 111.0 to 124.8
+     - 96.4 to 108.7
+   * - clk_apb
+     - falling
+     - 9
+     - 157.3 to 160.9
+     - 118.0 to 121.3
+     - 99.1 to 102.4
 
-The falling edge arrives later, up to 358.8 ps (clk_core), 418.0 ps (clk_pkt) and 399.4 ps (clk_apb) at SS, and the
-falling-edge registers beside the macros see it. The timing models carry the same trees as min_clock_tree_path and
-max_clock_tree_path arcs on each clock pin, without derate (clk_core 232.1 to 317.3 ps at SS), which a tree builder at
-the top can read as the block's pin insertion.
+Shift mode has the same figures. Its models and table are written with scan_en free, because OpenSTA passes no
+rising edge through a clock gate whose SE is held at 1, and would leave the 12,303 gated sinks unclocked.
+The timing models carry the same trees as min_clock_tree_path and max_clock_tree_path arcs on each clock pin, without
+derate (clk_core 195.5 to 248.7 ps at SS on the rising edge), which a tree builder at the top can read as the block's
+pin insertion.
 
 The block was timed with each clock pin behind a BUFx2_ASAP7_75t_R, and both edges aligned at the buffers' inputs. With
-the pins' loads (9.1 fF on clk_core, 3.8 fF on clk_pkt) that buffer delays clk_core 26.6 ps more than clk_pkt at SS, and
+the pins' loads (2.7 fF on clk_core, 1.5 fF on clk_pkt) that buffer delays clk_core 4.9 ps more than clk_pkt at SS, and
 the block's timing of the transfers between the two rests on it. The parent must reproduce that relation, and can either
 drive each pin from a BUFx2_ASAP7_75t_R beside it, with aligned inputs, or deliver clk_core to its pin later than
-clk_pkt by the same amount. Any other offset adds to the skew between the two domains inside the block, which is already
-over its 80 ps limit at 109.2 ps (SS, as timed), and would be 135.8 ps with aligned ideal edges at both pins.
+clk_pkt by the same amount. Any other offset adds to the skew between the two domains inside the block, which is 52.9 ps
+at SS as timed, against its limit of 80 ps, and would be 58.3 ps with aligned ideal edges at both pins.
 
 For the parent's own registers on the header link and the APB bus, the port budgets count from the mean arrival inside
 the block (see Port budgets), so those registers should be balanced to the middle of the ranges above. The specification
-asks for 350 ps of insertion at most, which is missed at SS.
+asks for 350 ps of insertion at most, which every clock meets at every corner, with 293.3 ps at most as timed (the
+falling edge of clk_core at SS).
 
 Resets
 ------
@@ -216,18 +238,20 @@ The supply pins are the block's M9 straps, nine VDD and nine VSS, each 1.6 um wi
 The parent connects to the M9 straps from above and must not route signals over them.
 
 The static IR drop limit of 2% per rail is the block's own share. It is measured with every M9 strap held at the supply
-along its whole length, so the parent's drop to the straps adds to it. The analysis takes 3 mW for each fakeram_256x128
-and 1 mW for each fakeregfile_128x64 (38 mW of macros) and 117.0 mW for the whole block. Run r18 gives 2.79% (VDD) and
-2.63% (VSS), over the share (see Known misses).
+along its whole length, so the parent's drop to the straps adds to it. The analysis takes each macro's power from its
+Liberty file at the workload's activity and adds 3 mW for each fakeram_256x128 and 1 mW for each fakeregfile_128x64.
+Each fakeram_256x128 then draws 6.3 mW and each fakeregfile_128x64 4.5 mW (84.5 mW of macros), and the whole block
+128.1 mW. Run r30 gives 1.67% (VDD) and 1.46% (VSS), within the share. Both the power and the drop are estimates,
+because the macros' Liberty files have a single typical view.
 
 Scan
 ----
 
 Sixteen chains run from scan_in[i] to scan_out[i], with scan_en and test_mode at 1 and every clock at 100 MHz. Each
-chain stays in one clock domain and holds no lockup latch. Every scan flop has only an inverting output, so a chain with
-an odd number of flops inverts from end to end. Synchronizer stages are not on the chains.
+chain stays in one clock domain. Every scan flop has only an inverting output, so a chain with an odd number of flops
+inverts from end to end. The lockup latches do not invert. Synchronizer stages are not on the chains.
 
-.. list-table:: Scan chains (run r18)
+.. list-table:: Scan chains (run r30)
    :header-rows: 1
 
    * - Chains
@@ -240,7 +264,7 @@ an odd number of flops inverts from end to end. Synchronizer stages are not on t
      - clk_core
      - 1,634 each
      - 596 (chain 0), 597 (chains 1 and 2)
-     - 1,633
+     - 1,634
      - no
    * - 3 to 5, 7 to 12
      - clk_core
@@ -264,13 +288,14 @@ an odd number of flops inverts from end to end. Synchronizer stages are not on t
      - clk_apb
      - 251
      - 8
-     - 250
+     - 251
      - yes
 
 The falling-edge flops are the negative-edge registers in front of the macros. In each chain that has them they form one
-run behind a rising-edge flop, so a bit passes into the run in the same cycle, and the chain shifts one cycle less than
-it has flops (figures from the flush check). The longest chains set 1,635 shift cycles. The order of every chain, from
-the scan_in end, is in the scan chain view (see Hand-off views).
+run behind a DLLx1 lockup latch, which holds the bit of the rising-edge flop before it while the clock is high. The run
+therefore takes that bit one cycle later, and every chain shifts one cycle per flop (figures from the flush check). The
+longest chains set 1,635 shift cycles. The order of every chain, from the scan_in end, is in the scan chain view (see
+Hand-off views).
 
 Macros
 ------
@@ -278,7 +303,7 @@ Macros
 The block contains 14 macros, placed R0 or MY with their pins on one vertical M4 edge. The twelve table macros form a 2
 x 3 array of bank sites flush with the north and east core edges, and the two register files sit in the south strip.
 
-.. list-table:: Macros (run r18), lower-left corner in um
+.. list-table:: Macros (run r30), lower-left corner in um
    :header-rows: 1
 
    * - Instance
@@ -288,11 +313,11 @@ x 3 array of bank sites flush with the north and east core edges, and the two re
    * - binding_table.way[0].bank[0].word[0].u_site.u_sram.u_macro
      - fakeram_256x128
      - MY
-     - 105.568, 153.840
+     - 105.568, 151.680
    * - binding_table.way[0].bank[0].word[1].u_site.u_sram.u_macro
      - fakeram_256x128
      - R0
-     - 136.288, 153.840
+     - 136.288, 151.680
    * - binding_table.way[0].bank[1].word[0].u_site.u_sram.u_macro
      - fakeram_256x128
      - MY
@@ -304,11 +329,11 @@ x 3 array of bank sites flush with the north and east core edges, and the two re
    * - binding_table.way[1].bank[0].word[0].u_site.u_sram.u_macro
      - fakeram_256x128
      - MY
-     - 153.008, 153.840
+     - 153.008, 151.680
    * - binding_table.way[1].bank[0].word[1].u_site.u_sram.u_macro
      - fakeram_256x128
      - R0
-     - 183.728, 153.840
+     - 183.728, 151.680
    * - binding_table.way[1].bank[1].word[0].u_site.u_sram.u_macro
      - fakeram_256x128
      - MY
@@ -320,19 +345,19 @@ x 3 array of bank sites flush with the north and east core edges, and the two re
    * - binding_table.way[2].bank[0].word[0].u_site.u_sram.u_macro
      - fakeram_256x128
      - MY
-     - 105.568, 69.840
+     - 105.568, 65.520
    * - binding_table.way[2].bank[0].word[1].u_site.u_sram.u_macro
      - fakeram_256x128
      - R0
-     - 136.288, 69.840
+     - 136.288, 65.520
    * - binding_table.way[2].bank[1].word[0].u_site.u_sram.u_macro
      - fakeram_256x128
      - MY
-     - 153.008, 69.840
+     - 153.008, 65.520
    * - binding_table.way[2].bank[1].word[1].u_site.u_sram.u_macro
      - fakeram_256x128
      - R0
-     - 183.728, 69.840
+     - 183.728, 65.520
    * - event_queue.macro_half[0].regfile.storage
      - fakeregfile_128x64
      - R0
@@ -395,41 +420,39 @@ damaged view (a pin of the abstract moved 0.576 um, a setup arc of the SS model 
      - Not checked separately, and the flush check passes on the same netlist
 
 The abstract keeps the block's own shapes on every layer, widened by the layer's spacing, so the parent's router sees
-the tracks that the block leaves free, about 5% of M1 and M2, 14 to 40% of M3 to M5, 63% of M6, 73% of M7 and 79% of M8
-and M9 (run r18).
+the tracks that the block leaves free, about 5 to 6% of M1, M2 and M8, 15 to 42% of M3 to M5, 66% of M6, 76% of M7
+and 79% of M9 (run r30). The abstract merges the M8 mesh into one obstruction over the core.
 
-The kit's extraction rules hold a single corner, so one SPEF serves SS, TT and FF, as in the sign-off run. On run r18 it
+The kit's extraction rules hold a single corner, so one SPEF serves SS, TT and FF, as in the sign-off run. On run r30 it
 equals the flow's own final extraction and the sign-off run's parasitics, apart from the header.
 
 The timing models are written from copies of the constraints without set_driving_cell, which write_timing_model would
 count into every arc, and without set_load, which it would add to every load of its output tables. The insertion table
 is measured from the same copies, so it starts at an ideal edge on the pin. Shift models are made as well, because the
-parent must time its scan connections at 100 MHz with every clock gate open. Hold at the scan ports is where the block
-itself still misses.
+parent must time its scan connections at 100 MHz with every clock gate open. They leave scan_en free, as above, and
+the check requires an arc at every scan port in them (32 of 32 on run r30).
 
 The models hold nominal delays. write_timing_model applies neither the derates nor the clock uncertainty of the
 constraints, so the parent applies its own to the block's arcs. Each output has only one clock-to-output arc, the late
-one. For verdict_data[3] the early arrival is 20.9 ps shorter at SS and 10.9 ps at FF (run r18), so a hold check at the
+one. For verdict_data[3] the early arrival is 16.6 ps shorter at SS and 8.7 ps at FF (run r30), so a hold check at the
 parent on a path from the block's outputs reads that much too optimistic. The parent should keep that margin on those
 paths, or time them flat with the netlist and the SPEF.
 
 The check compares, at SS and FF, the func model with the block's own timing of the same ports, read from the database
 and the flow's extraction with the clock uncertainty and the derates set to zero. It compares setup and hold of
 hdr_data[512] (a west-edge register of clk_pkt) and of apb_paddr[2] (the worst of several clk_apb registers), and the
-clock-to-output delay of verdict_data[3] at 5 fF plus the model pin's own capacitance. On run r18 the setup and hold
+clock-to-output delay of verdict_data[3] at 5 fF plus the model pin's own capacitance. On run r30 the setup and hold
 arcs agree to 0.01 ps and the clock-to-output arcs to 0.4 ps, under the tolerance of 2 ps.
 
 Known misses
 ------------
 
-The block is not signed off. What fails on run r18 is listed, with its figure, in the sign-off pending list
-(signoff/pending) and in the open items of the README. These touch the integration:
+The block is not signed off. On run r30 the sign-off command passes every check but DRC, where one marker of rule
+V1.S.2 (corner-to-corner spacing of two V1 cuts) remains at x = 48.49, y = 79.21 um, in a cluster of clock-gate
+copies of the transaction table, and the mutant check, whose bench did not start because a file of the command's
+own harness was busy. The router does not model that rule. The deck checks 139 of the die's 693 windows,
+so a full DRC at the top can find more. Setup and hold meet their limits in both modes at every corner, with 2.3 ps
+of setup slack at SS and 3.0 ps of hold slack at FF, and slew, clock slew, insertion, skew and IR drop meet theirs.
+Our own checks pass. These items touch the integration:
 
-- Insertion delay is over the specification's 350 ps at SS for every clock, and the skew between clk_core and clk_pkt
-  sinks is 107.6 to 121.2 ps at SS against 80 ps.
-- Hold misses in shift mode by 14.8 ps at SS, at scan_in[15] and four synchronizer first stages, and in func mode by
-  0.9 ps at FF at scan_in[11]. scan_in[7] meets logic without a buffer.
-- Static IR drop is 2.79% (VDD) and 2.63% (VSS) against the block's share of 2%.
-- Eight router violations remain at table macro pins, inside the block.
-- Clock slew is 143.8 ps at TT against 60 ps on 47 clk_pkt register pins.
 - The timing models carry only the late clock-to-output delay (see Hand-off views).

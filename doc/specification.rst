@@ -488,6 +488,11 @@ later on a faulty trial tree, so the budget above is about 20 to 30 ps short of 
 edge, which the clock measurement also reads, arrives about 17 ps after the rising one. The record of run r22 lists the trials
 behind these choices.
 
+The budget above is that of the LVT trial. The routed LVT tree of run r25 came out at 356.3 ps on the falling edge
+of the table's SDFL registers. In SLVT cells, with leaves of 24 pins, the routed tree of run r26 reaches 293.3 ps
+there (clk_core), 281.4 ps at clk_pkt and 179.1 ps at clk_apb, with 46.0 ps of skew in clk_core and at most
+52.9 ps between clk_core and clk_pkt, all at SS. The worst clock pin slew at TT is 38.1 ps.
+
 Hold is met by design where it is cheap: the macro inputs by the negative-edge registers, and the capture registers by
 the phase rule. The remaining hold buffers (the clk_pkt input paths at the fast corner, scan and the other short
 paths) must stay under 10% of the standard-cell area, and the final run lists them by cause.

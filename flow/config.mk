@@ -83,17 +83,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 # Run r18 reached its last 8 violations at pass 9 and spent 55 more passes on
 # them, so the router stops after 30.
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1 -droute_end_iter 30
-# Timing is repaired on the extracted routed wires, by the repair that adds
-# cells and routes the design again (route_eco.tcl). With ROUTE_REPAIR_ROUTING
-# = 0 the repair only swaps threshold voltages and keeps every wire; run r26
-# took that way, and its one marker of V1.S.2 (corner spacing of two V1 cuts,
-# a rule the router does not model) and its one open net, a resized cell, stayed
-# on the routed layout.
+# Timing is repaired on the extracted routed wires by threshold-voltage swaps,
+# which keep every wire. The repair that adds cells and routes the whole design
+# again (route_eco.tcl) runs with ROUTE_REPAIR_ROUTING = 1. On run r26's route
+# it lost 27 ps of setup to the new wiring and its GDS missed 13 wires (run r29).
 export ROUTE_REPAIR_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export ROUTE_ECO_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 export ROUTE_SWAP_TCL = $(FLOW_SCRIPTS)/route_swap.tcl
 export NET_NAMES_TCL = $(FLOW_SCRIPTS)/net_names.tcl
-export ROUTE_REPAIR_ROUTING = 1
+export ROUTE_REPAIR_ROUTING = 0
 
 # Final layout
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -284,6 +284,16 @@ rtl check of run r18).
      - 0
      - 17,445 (sign-off); hold cells 4.08% (9,773 cells)
      - r25_signoff_net_names.rst
+   * - r26
+     - make signoff from an empty build folder at commit 68ac0db (SLVT trees); GDS in 2 h 37 min, sign-off 21 pass
+     - 3
+     - 85,825 synthesized
+     - +2.3 / 0 (sign-off, SS)
+     - +3.0 (sign-off, every corner and mode)
+     - 0
+     - 0 after 7 passes (29 min 49 s, 20.8 GB); sign-off: one open net, one V1.S.2 marker
+     - 17,558.5 (sign-off); hold cells 3.99%
+     - r26_full_run_slvt_trees.rst
    * - r27
      - bench and mutant draw on the RTL of run r21 (work tree after commit 68ac0db)
      - 3
@@ -304,3 +314,23 @@ rtl check of run r18).
      - 0 after 6 passes (69 min 33 s at 4 threads, 23.0 GB)
      -
      - r28_route_eco_trial.rst
+   * - r29
+     - run r26's route through the cell-adding repair and a new detailed route (commit 67e97d4); sign-off stopped
+     - 3
+     - 85,825 synthesized
+     - -24.2 / -131.7 (flow view, after the new route)
+     - +8.2 (flow view)
+     - 0
+     - 0 after 7 passes (27 min, 23.8 GB); sign-off lvs: 13 wires missing from the GDS
+     -
+     - r29_route_eco_full.rst
+   * - r30
+     - run r26's route with the repair after routing corrected (commit e607b99), final and sign-off: release 1.0
+     - 3
+     - 85,825 synthesized
+     - +2.3 / 0 (sign-off, SS)
+     - +3.0 (sign-off, every corner and mode)
+     - 0
+     - 0 (run r26's route); sign-off: one V1.S.2 marker
+     - 17,558.4 (sign-off); hold cells 3.99%
+     - r30_release_candidate.rst

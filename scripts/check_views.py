@@ -316,6 +316,19 @@ def check_liberty(args):
                                 f"(model {model:.2f}, layout {value:.2f})")
         if compared == 0:
             problems.append(f"{corner}: no arc compared")
+
+        # Shift models: every scan port needs an arc, since the parent times
+        # its chains through them.
+        shift_path = os.path.join(args.models, f"gesso_abi_shift_{corner}.lib")
+        if not os.path.isfile(shift_path):
+            problems.append(f"{corner}: no model {shift_path}")
+            continue
+        scan_ports = [f"scan_{side}[{chain}]" for side in ("in", "out") for chain in range(16)]
+        shift_arcs, _ = liberty_arcs(shift_path, scan_ports)
+        bare = [port for port in scan_ports if not any(key[0] == port for key in shift_arcs)]
+        print(f"{corner} shift model: {len(scan_ports) - len(bare)} of {len(scan_ports)} scan ports have arcs")
+        if bare:
+            problems.append(f"{corner}: the shift model has no arc at {', '.join(bare)}")
     return fail_if(problems, "handoff_liberty")
 
 

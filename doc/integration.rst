@@ -450,7 +450,7 @@ Known misses
 The block is not signed off. On run r30 the sign-off command passes every check but DRC, where one marker of rule
 V1.S.2 (corner-to-corner spacing of two V1 cuts) remains at x = 48.49, y = 79.21 um, in a cluster of clock-gate
 copies of the transaction table, and the mutant check, whose bench did not start because a file of the command's
-own harness was busy. The router does not model that rule. The deck checks 139 of the die's 693 windows,
+own harness was busy (run again on its own, it passes). The router does not model that rule. The deck checks 139 of the die's 693 windows,
 so a full DRC at the top can find more. Setup and hold meet their limits in both modes at every corner, with 2.3 ps
 of setup slack at SS and 3.0 ps of hold slack at FF, and slew, clock slew, insertion, skew and IR drop meet theirs.
 Our own checks pass. These items touch the integration:

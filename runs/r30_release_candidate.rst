@@ -33,7 +33,12 @@ Sign-off
 
 The mutant check did not start its bench: the command's own harness found its script still open for writing
 (Text file busy). The same draw passed in run r26 on the same RTL and bench, and we ran the check again on its own
-(``signoff run signoff/gesso_abi.toml --only mutants --out build/so_mut_r30``); see below.
+(``signoff run signoff/gesso_abi.toml --only mutants --out build/so_mut_r30``)::
+
+    PASS  mutants      2 of 2 items passed, 267 s
+            note: survivors 8 (all), 17 (all), 94 (control), 96 (control)
+
+The draw catches 28 of 30 mutants, and 18 of 20 in control logic (run r27 for the survivors).
 
 The open net of run r26 is gone (lvs, parasitics and routing pass). The V1.S.2 marker remains, since the wires are
 those of run r26; it stands in signoff/pending. Run r29 tried the other way out, a repair that routes the whole

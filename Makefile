@@ -14,8 +14,17 @@ RESULTS = $(FLOW_WORK)/results/asap7/gesso_abi/base
 OBJECTS = $(FLOW_WORK)/objects/asap7/gesso_abi/base
 STAMPS = $(FLOW_WORK)/stamps
 
+# Our copy of the kit's SLVT cell view (flow/config.mk tells why)
+KIT_SLVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_CELL_LEF = $(abspath build/cells/asap7sc7p5t_28_SL_1x_220121a.lef)
+
+$(SLVT_CELL_LEF): scripts/cell_pin_access.py $(KIT_SLVT_LEF)
+	mkdir -p $(dir $@)
+	python3 scripts/cell_pin_access.py $(KIT_SLVT_LEF) $@ --pin ICGx8DC_ASAP7_75t_SL/CLK
+
 ORFS_OVERRIDES = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) SDC_FILE=$(abspath $(FLOW_SDC)) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS='WAYS $(WAYS)'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS='WAYS $(WAYS)' \
+  SLVT_CELL_LEF=$(SLVT_CELL_LEF)
 ifdef VERILOG_FILES
 ORFS_OVERRIDES += VERILOG_FILES='$(VERILOG_FILES)'
 endif
@@ -25,7 +34,7 @@ OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: vars synth floorplan place timing-place ci-flow ci-flow-case check-floorplan check-floorplan-case clean-flow
 
-vars:
+vars: $(SLVT_CELL_LEF)
 	@$(ORFS) vars > /dev/null
 
 synth: vars
@@ -82,7 +91,7 @@ CI_OBJECTS = $(abspath $(CI_FLOW_DIR))/objects/asap7/gesso_abi/base
 CI_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(CI_FLOW_DIR)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS='WAYS $(WAYS)' \
-  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+  SLVT_CELL_LEF=$(SLVT_CELL_LEF) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 .PHONY: test test-model test-signoff ci-global-place ci-checks bench
 
@@ -97,7 +106,7 @@ test-signoff:
 bench:
 	tb/run.sh
 
-ci-global-place:
+ci-global-place: $(SLVT_CELL_LEF)
 	$(CI_ORFS) vars > /dev/null
 	$(CI_ORFS) do-yosys-canonicalize do-yosys
 	cp $(FLOW_SDC) $(CI_RESULTS)/1_2_yosys.sdc

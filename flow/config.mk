@@ -23,7 +23,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Macros
 TABLE_MACRO = fakeram_256x128
 QUEUE_MACRO = fakeregfile_128x64
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(TABLE_MACRO).lef $(PLATFORM_DIR)/lef/$(QUEUE_MACRO).lef
+
+# SLVT cells come from our copy of the kit's view (scripts/cell_pin_access.py),
+# in which the clock pin of ICGx8DC keeps only its M2 strap. The router does not
+# know the rule on V1 corners beside an M2 line end (V1.S.2), and where it took
+# the pin on its M1 stub, its via stood 18 to 21 nm from the cell's own V1 at
+# five of the 1,141 clock-gate copies (run r30). The copy is written by our
+# Makefile, and overriding the list keeps the platform from adding the kit's file.
+SLVT_CELL_LEF ?= $(error SLVT_CELL_LEF is set by the project Makefile)
+override ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(TABLE_MACRO).lef $(PLATFORM_DIR)/lef/$(QUEUE_MACRO).lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(SLVT_CELL_LEF)
+export ADDITIONAL_LEFS
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(TABLE_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/$(QUEUE_MACRO).lib
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -10,6 +10,8 @@ import sys
 
 import yaml
 
+CHECKOUT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
 STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "repair", "final"]
 
 # Stage names of the ORFS variable list that each of our stages covers
@@ -91,7 +93,17 @@ def stage_key(stage, values, stage_lists, previous_key):
     # earlier stages, which the previous key already stands for. So the key is the
     # same in every flow folder, and a file that a stage writes for itself (the
     # clock period of synthesis) does not change the key once it exists.
+    # Paths into the checkout are written from its root, so that a second
+    # checkout of the same commit finds the same keys.
     work = values.get("WORK_HOME", "").rstrip("/")
+    roots = [(work, "$WORK_HOME")] if work else []
+    roots += [(root, "$CHECKOUT") for root in sorted({CHECKOUT, os.path.realpath(CHECKOUT)}, key=len, reverse=True)]
+
+    def portable(text):
+        for root, label in roots:
+            text = text.replace(root + "/", label + "/")
+        return text
+
     for name in sorted(values):
         if name in IGNORED:
             continue
@@ -99,12 +111,12 @@ def stage_key(stage, values, stage_lists, previous_key):
         if stages and "All stages" not in stages and not (wanted & set(stages)):
             continue
         value = values[name]
-        digest.update(f"{name}={value.replace(work, '$WORK_HOME') if work else value}\n".encode())
+        digest.update(f"{name}={portable(value)}\n".encode())
         for word in value.split():
             if work and word.startswith(work + "/"):
                 continue
             if os.path.isfile(word):
-                digest.update(f"{word}:{file_digest(word, cache)}\n".encode())
+                digest.update(f"{portable(word)}:{file_digest(word, cache)}\n".encode())
     return digest.hexdigest()
 
 

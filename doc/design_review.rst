@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and again later
 from the requirements and the plan alone. Each finding below is a concrete failing case worked through the plan, with
 its severity, the fix now in the specification, and the test or run that covers it. Findings R1 to R11 come from the
-first review and N1 to N5 from the second. Finding S1 comes from the scan chains of run r18.
+first review and N1 to N5 from the second. Finding N6 comes from the bench runs of run r27, and S1 from the scan
+chains of run r18.
 
 .. list-table::
    :header-rows: 1
@@ -125,12 +126,14 @@ first review and N1 to N5 from the second. Finding S1 comes from the scan chains
        one header per clk_pkt cycle. The first check that can see the bad copy compares 6 core cycles after the
        copy was decided, and its retire is written only after the next move's plan, by which time that move has
        overwritten the original. The walk then stops with LEARN_FAIL, and the exit host that moved first has lost
-       its binding. The specification's relocation rule says a failed relocation leaves every binding in place.
+       its binding. The specification's relocation rule said a failed relocation leaves every binding in place.
      - medium
-     - Open, no change made. The interface's ECC rule (an uncorrectable word counts as no binding) covers the loss,
-       and a double error needs two upsets in one word. The bench case accepts either outcome and leaves that
-       host's binding unchecked until the rule is decided.
-     - Bench run ``rate``, case ``walk with an uncorrectable copy``
+     - Settled in the specification, section Relocation, with no RTL change. A walk, failed or not, leaves every
+       binding in place except one whose moved copy is found uncorrectable. That binding is lost and reported with
+       ECC_ERROR and CNT_ECC_UNCORRECTABLE, as the interface's ECC rule gives for any uncorrectable word, and the
+       walk may still place the key or end with LEARN_FAIL.
+     - Bench run ``rate``, case ``walk with an uncorrectable copy`` (the exit whose copy failed gets NO_BINDING, the
+       other exits stay bound, and the events and counters agree with the walk's outcome)
    * - S1
      - In shift every clock pulses together. The clock-leaf stitch ran rising-edge flops, then a piece of falling-edge
        flops, then rising-edge flops again, so the first falling-edge flop took on the falling edge the bit that its

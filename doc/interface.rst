@@ -345,9 +345,11 @@ order:
 - An install of {key, family, address} renews every valid, unexpired binding with the same key, family and address
   (new expiry and static flag) and raises one RENEW event. If there is none, the binding is placed in a free way of its
   key and raises INSTALL. If all of the key's ways are full, the table relocates other bindings (at most 16 moves) to
-  make room. A relocation that fails leaves every binding in place, raises LEARN_FAIL with the key, lease and full
-  address, and counts one in CNT_LEARN_FAIL. The usable capacity is 1,000 bindings at WAYS = 3: in
-  300 trials of the reference model with random keys, no install failed below 1,026.
+  make room. A relocation that fails raises LEARN_FAIL with the key, lease and full address, and counts one in
+  CNT_LEARN_FAIL. Whether it fails or not, a relocation leaves every binding in place, except a binding whose moved
+  copy is found uncorrectable. That binding is lost and reported like any uncorrectable word (see the ECC rule below).
+  The usable capacity is 1,000 bindings at WAYS = 3: in 300 trials of the reference model with random keys, no install
+  failed below 1,026.
 - A retire of {key, family, address} clears every valid binding with the same key, family and address, and raises one
   RETIRE event if it cleared any.
 - A lease of 2^31 seconds or more is stored as static and never expires. Otherwise the expiry is the current second

@@ -258,8 +258,15 @@ fill of its WAYS slots, and the first failure comes near 950 bindings of 2,048. 
 candidate slots of a key are full, the learn engine moves an occupant to another of that occupant's own ways, through
 the same forward buffer, in a random walk of at most 16 moves using idle learn-read and write slots. A move always
 writes the copy before the original is overwritten, and rechecks that its source and destination still hold what it
-expects, so no binding is ever absent and a concurrent retire or renewal updates every copy. Only a failed walk
-reports LEARN_FAIL. When a drawn way's slot is already on the walk's path, the walk draws again among the other ways.
+expects, so a moving binding stays visible throughout and a concurrent retire or renewal updates every copy. Only a
+failed walk reports LEARN_FAIL. When a drawn way's slot is already on the walk's path, the walk draws again among the
+other ways.
+
+A walk, whether it places the new binding or fails, leaves every binding in place, with one exception. A copy written
+with an uncorrectable error (two upsets in one word, or an error planted through INJECT) is seen only when a later read
+decodes it, and by then the next move may have overwritten the original. That binding is lost, and it is reported
+like any other uncorrectable word. Its slot is cleared, an ECC_ERROR event names the copy's way and index, and
+CNT_ECC_UNCORRECTABLE counts one. The walk itself may still place the new binding or end with LEARN_FAIL.
 
 The reference model measures the fill at the first failed install with random keys (model/capacity.py, 300 trials per
 size, seeds 1000 to 1299):

@@ -2133,8 +2133,8 @@ module gesso_abi_tb;
   // The walk's first move writes its copy with a double error, while the three exit hosts of the circle are checked
   // in turn, so that a check finds the copy uncorrectable and retires it while the walk still runs. The interface
   // leaves open whether the walk then stops or completes, so either outcome is taken as long as the events, the
-  // counters and the other bindings agree with it. The exit that moved first is not checked. Its binding is lost,
-  // because the next move overwrites the original before the retire of the copy is written.
+  // counters and the other bindings agree with it. The exit that moved first must have lost its binding, because the
+  // next move overwrites the original before the retire of the copy is written.
   task automatic relocation_copy_error();
     host_t hosts[$];
     logic [31:0] addresses[$];
@@ -2215,9 +2215,9 @@ module gesso_abi_tb;
 
     // Bindings after the walk
     for (int e = 0; e < 3; e++) begin
-      if (e == hit) continue;
       entry = binding_entry(hosts[3 + e], addresses[3 + e]);
-      model.entries[entry].retired = 0;
+      if (e == hit) model.entries[entry].out_high = core_cycles;
+      else model.entries[entry].retired = 0;
     end
     if (failed) begin
       entry = binding_entry(key, addresses[6]);
@@ -2228,7 +2228,11 @@ module gesso_abi_tb;
     end
     void'(send(abi_frames::ipv4_frame(key.port, key.vlan, key.mac, addresses[6], 32'h0a63_0001),
                failed ? REASON_NO_BINDING : REASON_BOUND));
-    for (int i = 0; i < 6; i++) if (hit < 0 || i != 3 + hit) expect_bound(hosts[i], addresses[i]);
+    for (int i = 0; i < 6; i++) begin
+      if (hit < 0 || i != 3 + hit) expect_bound(hosts[i], addresses[i]);
+      else void'(send(abi_frames::ipv4_frame(hosts[i].port, hosts[i].vlan, hosts[i].mac, addresses[i], 32'h0a63_0001),
+                      REASON_NO_BINDING));
+    end
     checkpoint("walk with an uncorrectable copy");
 
     // Releases

@@ -67,8 +67,26 @@ if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+
+  # Pin swaps are left out: the swap list carries masters only, so in run
+  # r31 the repair counted one swap of the inputs of an AND2 that the routed
+  # database never got, and sign-off found that path at -12.9 ps where this
+  # session had it at +35.3 ps.
+  proc pin_nets {block} {
+    set pins [dict create]
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set pins "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName]
+        }
+      }
+    }
+    return $pins
+  }
+  set connections [pin_nets $block]
   global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -setup_margin 2 -repair_tns 100 -verbose
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 2 -repair_tns 100 -verbose
 
   # Size changes
   # The swap move may also take a cell of another size with the same function
@@ -92,7 +110,10 @@ if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
     }
     puts "Route repair: [llength $resized] cells of another size taken back ([join $resized { }])"
     if {[llength $resized] == 0 || $round == 2} break
-    repair_timing -setup -sequence vt_swap -setup_margin 2 -repair_tns 100 -verbose
+    repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 2 -repair_tns 100 -verbose
+  }
+  if {[pin_nets $block] ne $connections} {
+    error "Route repair: the repair moved pins to other nets, which the swap list cannot carry"
   }
 
   # Slew

@@ -334,3 +334,13 @@ rtl check of run r18).
      - 0 (run r26's route); sign-off: one V1.S.2 marker
      - 17,558.4 (sign-off); hold cells 3.99%
      - r30_release_candidate.rst
+   * - r31
+     - make signoff from an empty build folder on a clean checkout (commit 0f234fa): clock-gate clock pins on M2
+     - 3
+     - 85,825 synthesized
+     - -12.9 / -12.9 (sign-off, SS; the repair's lost pin swap)
+     - +4.2 (sign-off, every corner and mode)
+     - 0
+     - 0 after 6 passes (31.2 min, 20.8 GB); sign-off DRC clean; one slew pin at 323.2 ps
+     - 17,558.5 (sign-off); hold cells 3.98%
+     - r31_full_run_pin_access.rst

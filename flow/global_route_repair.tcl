@@ -1,11 +1,15 @@
 # Repair after global routing, with routed parasitics
 
 # Slew, capacitance and fanout
-# Routed and extracted nets came out up to 10% slower than this estimate (run
-# r25: 14 pins of one net at 0.352 ns against 0.32 ns), so slew and
-# capacitance keep a margin here.
+# Routed and extracted nets come out slower than this estimate, so slew and
+# capacitance keep a margin here. Run r25 had 14 pins of one net at 0.352 ns
+# against 0.32 ns with no margin. In run r31, with 15%, a 103 um net from an
+# SDFHx1 was estimated here at 17.9 fF and 253 ps and extracted after routing
+# at 26.9 fF and 371 ps, 1.47 times as slow. A margin of 30% leaves such a net
+# at most 329 ps after routing, which the repair there brings under 0.32 ns by
+# giving its driver SLVT (371 to 323 ps in run r31).
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 10 -verbose
+repair_design -slew_margin 30 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -344,3 +344,13 @@ rtl check of run r18).
      - 0 after 6 passes (31.2 min, 20.8 GB); sign-off DRC clean; one slew pin at 323.2 ps
      - 17,558.5 (sign-off); hold cells 3.98%
      - r31_full_run_pin_access.rst
+   * - r32
+     - run r31's route with the repair after routing run again without pin swaps (commit 1549b11), final and sign-off
+     - 3
+     - 85,825 synthesized
+     - +2.0 / 0 (sign-off, SS)
+     - +4.2 (sign-off, every corner and mode)
+     - 0
+     - 0 (run r31's route); sign-off: one slew pin at 323.2 ps
+     - 17,558.5 (sign-off); hold cells 3.98%
+     - r32_repair_without_pin_swaps.rst

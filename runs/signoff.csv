@@ -10,8 +10,8 @@ gesso_abi,hold_slack_ns,0.004174
 gesso_abi,max_delays_ns,13.4133
 gesso_abi,multicycles,1
 gesso_abi,period_ns,0.853333
-gesso_abi,power_mw,128.105
-gesso_abi,setup_slack_ns,-0.012928
+gesso_abi,power_mw,128.107
+gesso_abi,setup_slack_ns,0.002007
 gesso_abi,synth_cells,85825
 gesso_abi,timed_endpoints,102998
 gesso_abi,wire_length_um,1.23778e+06

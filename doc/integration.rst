@@ -4,9 +4,10 @@ Integration notes
 Gesso-ABI is delivered to the switch's top level as one hard block, ``gesso_abi``, of 202.61 x 324.176 um in ASAP7. It
 has 1,230 signal pins on its west and south edges, two supply pins on M9, and uses M1 to M7 for its own routing. These
 notes give what the integrating team needs beyond the interface document. Every figure below comes from the final
-layout of run r30 (commit e607b99), which is not signed off. Run r30 took the routed layout of run r26 (the first
-build from an empty folder, commit 68ac0db) and repaired it again after routing, so its pins, trees and wires are
-those of run r26.
+layout of run r33 (commit 72d0641), which is not signed off. Run r33 reused the stages up to the clock tree from run
+r31, a build from an empty folder on a clean checkout of commit 0f234fa, and ran global and detailed routing, the
+repair after routing and the final stage again. Its pins, macros and clock tree cells are therefore those of run r31,
+and its wires are new.
 
 Pins
 ----
@@ -15,7 +16,7 @@ Pins sit on the die edge, 0.24 um deep. The west edge holds the header link, the
 resets, the south edge the APB interface, clk_apb, its reset and the test ports. Nothing is placed on the north or east
 edge, where the table macros are flush with the core.
 
-.. list-table:: Signal pins by edge and layer (run r30)
+.. list-table:: Signal pins by edge and layer (run r33)
    :header-rows: 1
 
    * - Edge
@@ -62,7 +63,7 @@ registers in front of the table and event-queue macros, and both edges at the fo
 clk_pkt has no falling-edge sinks. The figures carry the 5% late derate of the constraints. The tree cells are SLVT,
 apart from four BUFx2 delay buffers at the clk_pkt pin that bring its mean arrival up to clk_core's.
 
-.. list-table:: Insertion delay in ps, func mode (run r30)
+.. list-table:: Insertion delay in ps, func mode (run r33)
    :header-rows: 1
 
    * - Clock
@@ -74,50 +75,50 @@ apart from four BUFx2 delay buffers at the clk_pkt pin that bring its mean arriv
    * - clk_core
      - rising
      - 21,116
-     - 217.6 to 261.2
-     - 175.8 to 216.3
-     - 154.9 to 194.3
+     - 218.0 to 261.6
+     - 176.2 to 215.8
+     - 155.5 to 193.8
    * - clk_core
      - falling
      - 1,793
-     - 247.1 to 278.6
-     - 198.7 to 228.2
-     - 174.2 to 204.1
+     - 246.6 to 278.0
+     - 198.1 to 227.8
+     - 173.7 to 203.3
    * - clk_pkt
      - rising
      - 1,119
-     - 256.4 to 270.7
-     - 198.0 to 211.0
-     - 166.4 to 178.8
+     - 257.8 to 270.2
+     - 199.1 to 210.4
+     - 167.2 to 178.1
    * - clk_apb
      - rising
      - 257
-     - 140.1 to 156.5
-     - 111.0 to 124.8
-     - 96.4 to 108.7
+     - 140.2 to 156.6
+     - 111.0 to 124.9
+     - 96.4 to 108.8
    * - clk_apb
      - falling
      - 9
-     - 157.3 to 160.9
-     - 118.0 to 121.3
-     - 99.1 to 102.4
+     - 158.0 to 161.4
+     - 118.7 to 121.8
+     - 99.8 to 103.0
 
 Shift mode has the same figures. Its models and table are written with scan_en free, because OpenSTA passes no
 rising edge through a clock gate whose SE is held at 1, and would leave the 12,303 gated sinks unclocked.
 The timing models carry the same trees as min_clock_tree_path and max_clock_tree_path arcs on each clock pin, without
-derate (clk_core 195.5 to 248.7 ps at SS on the rising edge), which a tree builder at the top can read as the block's
+derate (clk_core 195.7 to 249.2 ps at SS on the rising edge), which a tree builder at the top can read as the block's
 pin insertion.
 
 The block was timed with each clock pin behind a BUFx2_ASAP7_75t_R, and both edges aligned at the buffers' inputs. With
-the pins' loads (2.7 fF on clk_core, 1.5 fF on clk_pkt) that buffer delays clk_core 4.9 ps more than clk_pkt at SS, and
+the pins' loads (2.7 fF on clk_core, 1.3 fF on clk_pkt) that buffer delays clk_core 5.3 ps more than clk_pkt at SS, and
 the block's timing of the transfers between the two rests on it. The parent must reproduce that relation, and can either
 drive each pin from a BUFx2_ASAP7_75t_R beside it, with aligned inputs, or deliver clk_core to its pin later than
-clk_pkt by the same amount. Any other offset adds to the skew between the two domains inside the block, which is 52.9 ps
-at SS as timed, against its limit of 80 ps, and would be 58.3 ps with aligned ideal edges at both pins.
+clk_pkt by the same amount. Any other offset adds to the skew between the two domains inside the block, which is 51.4 ps
+at SS as timed, against its limit of 80 ps, and would be 57.3 ps with aligned ideal edges at both pins.
 
 For the parent's own registers on the header link and the APB bus, the port budgets count from the mean arrival inside
 the block (see Port budgets), so those registers should be balanced to the middle of the ranges above. The specification
-asks for 350 ps of insertion at most, which every clock meets at every corner, with 293.3 ps at most as timed (the
+asks for 350 ps of insertion at most, which every clock meets at every corner, with 292.6 ps at most as timed (the
 falling edge of clk_core at SS).
 
 Resets
@@ -241,7 +242,7 @@ The static IR drop limit of 2% per rail is the block's own share. It is measured
 along its whole length, so the parent's drop to the straps adds to it. The analysis takes each macro's power from its
 Liberty file at the workload's activity and adds 3 mW for each fakeram_256x128 and 1 mW for each fakeregfile_128x64.
 Each fakeram_256x128 then draws 6.3 mW and each fakeregfile_128x64 4.5 mW (84.5 mW of macros), and the whole block
-128.1 mW. Run r30 gives 1.67% (VDD) and 1.46% (VSS), within the share. Both the power and the drop are estimates,
+128.1 mW. Run r33 gives 1.67% (VDD) and 1.47% (VSS), within the share. Both the power and the drop are estimates,
 because the macros' Liberty files have a single typical view.
 
 Scan
@@ -251,7 +252,7 @@ Sixteen chains run from scan_in[i] to scan_out[i], with scan_en and test_mode at
 chain stays in one clock domain. Every scan flop has only an inverting output, so a chain with an odd number of flops
 inverts from end to end. The lockup latches do not invert. Synchronizer stages are not on the chains.
 
-.. list-table:: Scan chains (run r30)
+.. list-table:: Scan chains (run r33)
    :header-rows: 1
 
    * - Chains
@@ -303,7 +304,7 @@ Macros
 The block contains 14 macros, placed R0 or MY with their pins on one vertical M4 edge. The twelve table macros form a 2
 x 3 array of bank sites flush with the north and east core edges, and the two register files sit in the south strip.
 
-.. list-table:: Macros (run r30), lower-left corner in um
+.. list-table:: Macros (run r33), lower-left corner in um
    :header-rows: 1
 
    * - Instance
@@ -420,39 +421,40 @@ damaged view (a pin of the abstract moved 0.576 um, a setup arc of the SS model 
      - Not checked separately, and the flush check passes on the same netlist
 
 The abstract keeps the block's own shapes on every layer, widened by the layer's spacing, so the parent's router sees
-the tracks that the block leaves free, about 5 to 6% of M1, M2 and M8, 15 to 42% of M3 to M5, 66% of M6, 76% of M7
-and 79% of M9 (run r30). The abstract merges the M8 mesh into one obstruction over the core.
+the tracks that the block leaves free, about 5 to 6% of M1, M2 and M8, 15 to 42% of M3 to M5, 66% of M6, 75% of M7
+and 79% of M9 (run r33). The abstract merges the M8 mesh into one obstruction over the core.
 
-The kit's extraction rules hold a single corner, so one SPEF serves SS, TT and FF, as in the sign-off run. On run r30 it
+The kit's extraction rules hold a single corner, so one SPEF serves SS, TT and FF, as in the sign-off run. On run r33 it
 equals the flow's own final extraction and the sign-off run's parasitics, apart from the header.
 
 The timing models are written from copies of the constraints without set_driving_cell, which write_timing_model would
 count into every arc, and without set_load, which it would add to every load of its output tables. The insertion table
 is measured from the same copies, so it starts at an ideal edge on the pin. Shift models are made as well, because the
 parent must time its scan connections at 100 MHz with every clock gate open. They leave scan_en free, as above, and
-the check requires an arc at every scan port in them (32 of 32 on run r30).
+the check requires an arc at every scan port in them (32 of 32 on run r33).
 
 The models hold nominal delays. write_timing_model applies neither the derates nor the clock uncertainty of the
 constraints, so the parent applies its own to the block's arcs. Each output has only one clock-to-output arc, the late
-one. For verdict_data[3] the early arrival is 16.6 ps shorter at SS and 8.7 ps at FF (run r30), so a hold check at the
+one. For verdict_data[3] the early arrival is 16.4 ps shorter at SS and 8.6 ps at FF (run r33), so a hold check at the
 parent on a path from the block's outputs reads that much too optimistic. The parent should keep that margin on those
 paths, or time them flat with the netlist and the SPEF.
 
 The check compares, at SS and FF, the func model with the block's own timing of the same ports, read from the database
 and the flow's extraction with the clock uncertainty and the derates set to zero. It compares setup and hold of
 hdr_data[512] (a west-edge register of clk_pkt) and of apb_paddr[2] (the worst of several clk_apb registers), and the
-clock-to-output delay of verdict_data[3] at 5 fF plus the model pin's own capacitance. On run r30 the setup and hold
-arcs agree to 0.01 ps and the clock-to-output arcs to 0.4 ps, under the tolerance of 2 ps.
+clock-to-output delay of verdict_data[3] at 5 fF plus the model pin's own capacitance. On run r33 the setup and hold
+arcs agree to 0.01 ps and the clock-to-output arcs to 0.5 ps, under the tolerance of 2 ps.
 
 Known misses
 ------------
 
-The block is not signed off. On run r30 the sign-off command passes every check but DRC, where one marker of rule
-V1.S.2 (corner-to-corner spacing of two V1 cuts) remains at x = 48.49, y = 79.21 um, in a cluster of clock-gate
-copies of the transaction table, and the mutant check, whose bench did not start because a file of the command's
-own harness was busy (run again on its own, it passes). The router does not model that rule. The deck checks 139 of the die's 693 windows,
-so a full DRC at the top can find more. Setup and hold meet their limits in both modes at every corner, with 2.3 ps
-of setup slack at SS and 3.0 ps of hold slack at FF, and slew, clock slew, insertion, skew and IR drop meet theirs.
-Our own checks pass. These items touch the integration:
+The block is not signed off. On run r33 the sign-off command fails three checks. The DRC deck finds one marker of
+rule M3.S.6 (corner-to-corner spacing of two M3 shapes, 20 nm) at x = 39.81, y = 147.09 um, and the routing check
+reports the same spot as an M3 corner spacing between nets _017832_ and net21239. The electrical check finds no
+pin over its slew or capacitance limit, but fails because the sign-off configuration still lists a pending slew miss
+of run r31 that no longer occurs. The deck checks 139 of the die's 693 windows, so a full DRC at the top can find
+more. Setup and hold meet their limits in both modes at every corner, with 2.1 ps of setup slack at SS and 5.8 ps of
+hold slack at FF, and slew, clock slew, insertion, skew and IR drop meet theirs. The mutant check passes, and so do
+our own checks. These items touch the integration:
 
 - The timing models carry only the late clock-to-output delay (see Hand-off views).

@@ -354,3 +354,14 @@ rtl check of run r18).
      - 0 (run r31's route); sign-off: one slew pin at 323.2 ps
      - 17,558.5 (sign-off); hold cells 3.98%
      - r32_repair_without_pin_swaps.rst
+   * - r33
+     - run r31's clock tree with 30% slew margin at the global route (commit 72d0641), both routes, repair, final
+       and sign-off again
+     - 3
+     - 85,825 synthesized
+     - +2.1 / 0 (sign-off, SS)
+     - +5.8 (sign-off, every corner and mode)
+     - 0
+     - 0 after 6 passes (22.8 min, 20.8 GB); sign-off: one M3.S.6 marker
+     - 17,600.3 (sign-off); hold cells 3.97%
+     - r33_global_route_slew_margin.rst

@@ -365,3 +365,13 @@ rtl check of run r18).
      - 0 after 6 passes (22.8 min, 20.8 GB); sign-off: one M3.S.6 marker
      - 17,600.3 (sign-off); hold cells 3.97%
      - r33_global_route_slew_margin.rst
+   * - r34
+     - sign-off and our own checks at commit b59bc04 on run r33's layout (every stage key unchanged)
+     - 3
+     - 85,825 synthesized
+     - +2.1 / 0 (sign-off, SS)
+     - +5.8 (sign-off, every corner and mode)
+     - 0
+     - SIGNOFF OPEN: the M3.S.6 marker of run r33, on the pending list
+     - 17,600.3 (sign-off); hold cells 3.97%
+     - r33_global_route_slew_margin.rst

@@ -100,3 +100,21 @@ xprop pass. Each failed on its damaged input.
 
 ``make handoff-views`` and ``make handoff-check`` pass on this run's final database (build folder build/handoff_r33),
 with arcs at all 32 scan ports in the shift models.
+
+Sign-off at the head commit (run r34)
+-------------------------------------
+
+Run r34 is ``make signoff NUM_CORES=12`` at commit b59bc04 in a copy of this run's build folder: every stage key was
+unchanged, so it ran only the sign-off command and our own checks, with the pending list of that commit (the two
+rows of the M3 corner marker, and no slew row). A first attempt at commit 5e2acb2 was stopped by the kernel's
+out-of-memory killer at 16:00, because it ran beside this run's sign-off and hand-off views, and gave no verdict.
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 1076 s
+   OPEN  routing      5 of 6 items passed, 1429 s
+   PASS  electrical   13 of 13 items passed, 536 s
+   PASS  slack        45 of 45 items passed, 543 s
+   SIGNOFF OPEN gesso_abi (not signed off): 26 passed; open: routing, drc
+
+Everything that fails is on the pending list, and our own checks pass again with the figures above.

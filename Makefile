@@ -162,11 +162,14 @@ route: grt
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
 	$(STAGE) route --output $(RESULTS)/5_2_route.odb -- sh -c "LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route"
 
-# Repair after detailed routing
-# The stage also checks for the database that the script writes last.
+# Corner patches and repair after detailed routing
+# The corner check reads the patched database in a session of its own. The
+# stage also checks for the database that the last script writes.
 repair: route
 	$(STAGE) repair --output $(RESULTS)/5_route.odb -- sh -c \
-	  "rm -f $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_swaps.txt $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
+	  "rm -f $(RESULTS)/5_2_corners.odb $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_swaps.txt $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_corners.py RUN_LOG_NAME_STEM=5_3_route_corners run && \
+	  ROUTE_CORNERS_STEP=check $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_corners.py RUN_LOG_NAME_STEM=5_3_route_corners_check run && \
 	  LD_PRELOAD=$(JEMALLOC) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair run && \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl RUN_LOG_NAME_STEM=5_3_route_swap run && \
 	  test -f $(RESULTS)/5_3_fillcell.odb && $(ORFS) do-5_route do-5_route.sdc"

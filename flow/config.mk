@@ -93,6 +93,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 # Run r18 reached its last 8 violations at pass 9 and spent 55 more passes on
 # them, so the router stops after 30.
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1 -droute_end_iter 30
+# The router leaves some line ends under the corner-to-corner spacing of M2
+# and M3, which route_corners.py patches (run r35).
+export ROUTE_CORNERS_PY = $(FLOW_SCRIPTS)/route_corners.py
 # Timing is repaired on the extracted routed wires by threshold-voltage swaps,
 # which keep every wire. The repair that adds cells and routes the whole design
 # again (route_eco.tcl) runs with ROUTE_REPAIR_ROUTING = 1. On run r26's route

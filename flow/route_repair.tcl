@@ -1,7 +1,7 @@
 # Repair after detailed routing, on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_2_corners.odb 5_1_grt.sdc
 
 source $::env(NET_NAMES_TCL)
 

@@ -6,7 +6,7 @@ set results $::env(RESULTS_DIR)
 if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
   load_design 5_2_repair.odb 5_1_grt.sdc
 } else {
-  load_design 5_2_route.odb 5_1_grt.sdc
+  load_design 5_2_corners.odb 5_1_grt.sdc
   set db [ord::get_db]
   set block [ord::get_db_block]
   set handle [open $results/5_2_repair_swaps.txt]

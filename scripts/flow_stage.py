@@ -38,6 +38,7 @@ MOVED = {
     "CLOCK_STAGE_TCL": ["cts"],
     "CLOCK_TREE_TCL": ["cts"],
     "CLOCK_REPAIR_TCL": ["cts"],
+    "ROUTE_CORNERS_PY": ["repair"],
     "ROUTE_REPAIR_TCL": ["repair"],
     "ROUTE_ECO_TCL": ["repair"],
     "ROUTE_SWAP_TCL": ["repair"],

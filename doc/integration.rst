@@ -3,11 +3,10 @@ Integration notes
 
 Gesso-ABI is delivered to the switch's top level as one hard block, ``gesso_abi``, of 202.61 x 324.176 um in ASAP7. It
 has 1,230 signal pins on its west and south edges, two supply pins on M9, and uses M1 to M7 for its own routing. These
-notes give what the integrating team needs beyond the interface document. Every figure below comes from the final
-layout of run r33 (commit 72d0641), which is not signed off. Run r33 reused the stages up to the clock tree from run
-r31, a build from an empty folder on a clean checkout of commit 0f234fa, and ran global and detailed routing, the
-repair after routing and the final stage again. Its pins, macros and clock tree cells are therefore those of run r31,
-and its wires are new.
+notes give what the integrating team needs beyond the interface document. Every figure below was measured on the
+final layout of run r33 (commit 72d0641). Runs r35 and r36 have the same layout with one 54 nm M3 patch added after
+routing. Run r36 built it with ``make signoff`` from an empty build folder on a clean checkout, and its databases are
+byte for byte those of run r35. The hand-off views were written and checked on run r35's final database.
 
 Pins
 ----
@@ -431,7 +430,7 @@ The timing models are written from copies of the constraints without set_driving
 count into every arc, and without set_load, which it would add to every load of its output tables. The insertion table
 is measured from the same copies, so it starts at an ideal edge on the pin. Shift models are made as well, because the
 parent must time its scan connections at 100 MHz with every clock gate open. They leave scan_en free, as above, and
-the check requires an arc at every scan port in them (32 of 32 on run r33).
+the check requires an arc at every scan port in them (32 of 32 on runs r33 and r35).
 
 The models hold nominal delays. write_timing_model applies neither the derates nor the clock uncertainty of the
 constraints, so the parent applies its own to the block's arcs. Each output has only one clock-to-output arc, the late
@@ -442,19 +441,15 @@ paths, or time them flat with the netlist and the SPEF.
 The check compares, at SS and FF, the func model with the block's own timing of the same ports, read from the database
 and the flow's extraction with the clock uncertainty and the derates set to zero. It compares setup and hold of
 hdr_data[512] (a west-edge register of clk_pkt) and of apb_paddr[2] (the worst of several clk_apb registers), and the
-clock-to-output delay of verdict_data[3] at 5 fF plus the model pin's own capacitance. On run r33 the setup and hold
+clock-to-output delay of verdict_data[3] at 5 fF plus the model pin's own capacitance. On runs r33 and r35 the setup and hold
 arcs agree to 0.01 ps and the clock-to-output arcs to 0.5 ps, under the tolerance of 2 ps.
 
-Known misses
-------------
+Sign-off status
+---------------
 
-The block is not signed off. On run r33 the sign-off command fails three checks. The DRC deck finds one marker of
-rule M3.S.6 (corner-to-corner spacing of two M3 shapes, 20 nm) at x = 39.81, y = 147.09 um, and the routing check
-reports the same spot as an M3 corner spacing between nets _017832_ and net21239. The electrical check finds no
-pin over its slew or capacitance limit, but fails because the sign-off configuration still lists a pending slew miss
-of run r31 that no longer occurs. The deck checks 139 of the die's 693 windows, so a full DRC at the top can find
-more. Setup and hold meet their limits in both modes at every corner, with 2.1 ps of setup slack at SS and 5.8 ps of
-hold slack at FF, and slew, clock slew, insertion, skew and IR drop meet theirs. The mutant check passes, and so do
-our own checks. These items touch the integration:
+The block is signed off: run r36 gives SIGNOFF PASS with 28 checks passing, and our own checks pass. Setup and hold meet their limits in both modes at every corner, with 2.1 ps of setup slack at SS and
+5.8 ps of hold slack at FF, and slew, clock slew, insertion, skew and IR drop meet theirs. The DRC deck checks 139 of
+the die's 693 windows, so a full DRC at the top can find more. Whole-die probes of the two classes that the sign-off
+has found before (V1 and M3 corner spacing) find none. These items touch the integration:
 
 - The timing models carry only the late clock-to-output delay (see Hand-off views).

@@ -375,3 +375,24 @@ rtl check of run r18).
      - SIGNOFF OPEN: the M3.S.6 marker of run r33, on the pending list
      - 17,600.3 (sign-off); hold cells 3.97%
      - r33_global_route_slew_margin.rst
+   * - r35
+     - run r33's route with the corner patches at the start of the repair stage (commit 46db75b), repair, final and
+       sign-off
+     - 3
+     - 85,825 synthesized
+     - +2.1 / 0 (sign-off, SS)
+     - +5.8 (sign-off, every corner and mode)
+     - 0
+     - 0 (run r33's route, one M3 corner patched); sign-off: no marker, drc and routing fail only on their pending rows
+     - 17,600.3 (sign-off); hold cells 3.97%
+     - r35_corner_patches.rst
+   * - r36
+     - ``make signoff`` from an empty build folder on a clean checkout (commit 46db75b, sign-off at a099d6a)
+     - 3
+     - 85,825 synthesized
+     - +2.1 / 0 (sign-off, SS)
+     - +5.8 (sign-off, every corner and mode)
+     - 0
+     - 0 after 6 passes (19.7 min, 20.8 GB), one M3 corner patched; sign-off: no marker
+     - 17,600.3 (sign-off); hold cells 3.97%
+     - r36_signoff_from_empty.rst

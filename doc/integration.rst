@@ -447,9 +447,10 @@ arcs agree to 0.01 ps and the clock-to-output arcs to 0.5 ps, under the toleranc
 Sign-off status
 ---------------
 
-The block is signed off: run r36 gives SIGNOFF PASS with 28 checks passing, and our own checks pass. Setup and hold meet their limits in both modes at every corner, with 2.1 ps of setup slack at SS and
-5.8 ps of hold slack at FF, and slew, clock slew, insertion, skew and IR drop meet theirs. The DRC deck checks 139 of
-the die's 693 windows, so a full DRC at the top can find more. Whole-die probes of the two classes that the sign-off
-has found before (V1 and M3 corner spacing) find none. These items touch the integration:
+The block is signed off: run r36 gives SIGNOFF PASS with 28 checks passing, and our own checks pass. Setup and hold
+meet their limits in both modes at every corner, with 2.1 ps of setup slack at SS and 5.8 ps of hold slack at FF, and
+slew, clock slew, insertion, skew and IR drop meet theirs. The DRC deck checks 139 of the die's 693 windows, so a full
+DRC at the top can find more. Whole-die probes of the two classes that the sign-off has found before (V1 and M3 corner
+spacing) find none. These items touch the integration:
 
 - The timing models carry only the late clock-to-output delay (see Hand-off views).

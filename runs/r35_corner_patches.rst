@@ -28,11 +28,12 @@ Fix
 The repair stage now starts with flow/route_corners.py. It runs the checker on the routed database, and for each
 corner item between two nets on M2 or M3 whose corners lie on the outline of the drawn metal, it adds a patch to one
 net's wire that carries its line end one wire width past the other end. The two ends then run side by side at the
-track spacing, which the rules allow. A patch that would come within the spacing of another shape beside it, or
-within the end-to-end spacing ahead of it, is not made, and the other net's end is carried instead. A second session
-runs the checker on the patched database and fails if a corner item between two nets is left or any new item
-appears. The checker keeps the wires that it read first, so the same session cannot check its own patches. In the
-first trials it reported the same items after patching as before.
+track spacing, which the rules allow. A patch that would come within the spacing of another shape beside it, or within
+the end-to-end spacing ahead of it, is not made, and the other net's end is carried instead. If neither can be
+carried, the item is left and the check below fails. A second session runs the checker on the patched database and
+fails if a corner item between two nets is left or any new item appears. The checker keeps the wires that it read
+first, so the same session cannot check its own patches. In the first trials it reported the same items after patching
+as before.
 
 .. code-block:: text
 

@@ -78,4 +78,5 @@ damaged input:
 
 The deck still samples 139 of the die's 693 windows. The kit's corner rules, run as a probe on the whole of run r35's
 GDS, and a probe of V1 corner pairs over this run's final database (301,487 router cuts) find nothing. The rest of
-the GDS has been through the deck only in the sampled windows.
+the GDS has been through the deck only in the sampled windows. A run of the kit's whole deck on this run's GDS
+was stopped after 68 minutes, still in the front-end rules at 18.8 GB, to leave the memory to the next flow run.

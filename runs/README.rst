@@ -396,3 +396,13 @@ rtl check of run r18).
      - 0 after 6 passes (19.7 min, 20.8 GB), one M3 corner patched; sign-off: no marker
      - 17,600.3 (sign-off); hold cells 3.97%
      - r36_signoff_from_empty.rst
+   * - r37
+     - ``make signoff`` from an empty build folder on a clean checkout of commit 1f0ad2a
+     - 3
+     - 85,825 synthesized
+     - +2.1 / 0 (sign-off, SS)
+     - +5.8 (sign-off, every corner and mode)
+     - 0
+     - 0 after 6 passes, one M3 corner patched; sign-off: no marker (databases as run r36)
+     - 17,600.3 (sign-off); hold cells 3.97%
+     - r36_signoff_from_empty.rst

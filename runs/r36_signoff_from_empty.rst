@@ -80,3 +80,17 @@ The deck still samples 139 of the die's 693 windows. The kit's corner rules, run
 GDS, and a probe of V1 corner pairs over this run's final database (301,487 router cuts) find nothing. The rest of
 the GDS has been through the deck only in the sampled windows. A run of the kit's whole deck on this run's GDS
 was stopped after 68 minutes, still in the front-end rules at 18.8 GB, to leave the memory to the next flow run.
+
+Second build at the head commit (run r37)
+-----------------------------------------
+
+Run r37 is ``make signoff NUM_CORES=12`` from an empty build folder on a clean checkout of commit 1f0ad2a, which holds
+this record, with no change to the checkout during the run. It started at 20:53 and wrote the GDS at 22:39 (1 h 46
+min), beside continuous integration and, until 22:02, a run of the kit's whole deck. Its 4_cts.odb, 5_1_grt.odb,
+5_2_route.odb, 5_2_corners.odb, 5_3_fillcell.odb and 6_final.odb are byte for byte those of run r36.
+
+.. code-block:: text
+
+   SIGNOFF PASS gesso_abi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its sign-off figures (runs/signoff.csv) and our own checks are the same as run r36's, and every check passes.

@@ -4,11 +4,19 @@ package abi_tb_model_pkg;
   import abi_pkg::*;
   import abi_tb_frames_pkg::*;
 
+`ifdef GESSO_ABI_W4
+  localparam int WAYS = 4;
+`else
   localparam int WAYS = 3;
+`endif
   localparam int SLOTS = 512;
   // Bindings the table must hold without a learn failure: the usable capacity at WAYS = 3,
-  // 1,000 of the 1,536 slots
+  // 1,000 of the 1,536 slots, and at WAYS = 4, 1,500 of the 2,048 slots
+`ifdef GESSO_ABI_W4
+  localparam int CAPACITY = 1500;
+`else
   localparam int CAPACITY = 1000;
+`endif
   localparam int EVENT_SLOTS = 64;
   // clk_pkt cycles from an ACK's last beat after which a header's check sees the binding it installs
   localparam int LEARN_VISIBLE_CYCLES = 8;

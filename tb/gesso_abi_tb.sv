@@ -83,7 +83,11 @@ module gesso_abi_tb;
   logic apb_irq;
   logic [15:0] scan_out;
 
+`ifdef GESSO_ABI_W4
+  gesso_abi_w4 dut (
+`else
   gesso_abi dut (
+`endif
     .clk_core(clk_core),
     .clk_pkt(clk_pkt),
     .rst_core_n(rst_core_n),
@@ -1822,6 +1826,78 @@ module gesso_abi_tb;
     return host;
   endfunction
 
+`ifdef GESSO_ABI_W4
+  // A host whose slot in each way of the mask is the given index. Three ways or more are beyond the search in
+  // colliding_mac, so MAC bits 39:0 are solved by elimination over the hash rows. Note that the indices of all four
+  // ways carry only 32 independent bits, so four ways can be met only where the indices are another key's own.
+  function automatic host_t solved_host(int port, int vlan, logic [8:0] indices[WAYS], logic [WAYS-1:0] ways);
+    host_t host;
+    logic [9*WAYS-1:0] rows[9*WAYS];
+    logic [39:0] flips[9*WAYS];
+    logic [9*WAYS-1:0] pivots;
+    logic [9*WAYS-1:0] column;
+    logic [9*WAYS-1:0] target;
+    logic [39:0] combination;
+    int bits[$];
+    int columns[$];
+    int b;
+    int j;
+    bit placed;
+
+    host.port = port;
+    host.vlan = vlan;
+    host.mac = {8'h02, 8'h7e, random32()};
+    pivots = '0;
+
+    // Index bits of the masked ways, highest first, and the MAC bits. The loops below run over these lists rather
+    // than over fixed bounds, so that the simulator's compiler does not unroll the elimination into a function of
+    // several megabytes.
+    for (int w = WAYS - 1; w >= 0; w--)
+      if (ways[w])
+        for (int i = 8; i >= 0; i--) bits.push_back(9 * w + i);
+    for (int i = 0; i < 40; i++) columns.push_back(i);
+
+    // Reduced columns of the MAC bits, one for each leading bit
+    foreach (columns[m]) begin
+      j = columns[m];
+      column = '0;
+      for (int w = 0; w < WAYS; w++) if (ways[w]) column[9*w +: 9] = model.hash.matrix[w][17 + j];
+      combination = 40'(1) << j;
+      placed = 0;
+      foreach (bits[n]) begin
+        b = bits[n];
+        if (!placed && column[b]) begin
+          if (pivots[b]) begin
+            column ^= rows[b];
+            combination ^= flips[b];
+          end else begin
+            rows[b] = column;
+            flips[b] = combination;
+            pivots[b] = 1;
+            placed = 1;
+          end
+        end
+      end
+    end
+
+    // MAC bits that move each index to the wanted one
+    target = '0;
+    for (int w = 0; w < WAYS; w++) if (ways[w]) target[9*w +: 9] = slot_index(host, w) ^ indices[w];
+    combination = '0;
+    foreach (bits[n]) begin
+      b = bits[n];
+      if (target[b] && pivots[b]) begin
+        target ^= rows[b];
+        combination ^= flips[b];
+      end
+    end
+    host.mac[39:0] ^= combination;
+    for (int w = 0; w < WAYS; w++)
+      if (ways[w] && slot_index(host, w) != indices[w]) fail("no MAC lands on the wanted slots");
+    return host;
+  endfunction
+`endif
+
   function automatic logic [8:0] slot_index(host_t host, int way);
     return model.hash.index(host.mac, 12'(host.vlan), 5'(host.port), way);
   endfunction
@@ -1862,7 +1938,13 @@ module gesso_abi_tb;
   // After the walk the model no longer knows where the moved bindings are, so the case retires every one of its
   // bindings and the model's slots are exact again.
   task automatic release_all(host_t hosts[$], logic [31:0] addresses[$]);
-    foreach (hosts[i]) release_address(hosts[i], addresses[i]);
+    foreach (hosts[i]) begin
+      release_address(hosts[i], addresses[i]);
+`ifdef GESSO_ABI_W4
+      // The longer lists at four ways would overrun the four-entry learn queue, so the releases are spaced
+      send_idle(4);
+`endif
+    end
     settle(0);
     model.positions_exact = 1;
   endtask
@@ -1923,6 +2005,9 @@ module gesso_abi_tb;
       key = random_host(13, vlan);
       for (int w = 0; w < WAYS; w++) occupants[w] = slot_host(14 + w, vlan, w, slot_index(key, w));
       usable = slots_free({key, occupants[0], occupants[1], occupants[2]});
+`ifdef GESSO_ABI_W4
+      usable = usable && slots_free({occupants[3]});
+`endif
       if (usable) break;
     end
     checks++;
@@ -1944,6 +2029,12 @@ module gesso_abi_tb;
     hosts = {occupants[0], occupants[1], occupants[1], occupants[2], occupants[2], key};
     addresses = {relocation_address(trial, 0, 1), relocation_address(trial, 1, 1), relocation_address(trial, 1, 2),
                  relocation_address(trial, 2, 1), relocation_address(trial, 2, 2), relocation_address(trial, 3, 1)};
+`ifdef GESSO_ABI_W4
+    // Way 3 copies of occupants 1 to 3
+    hosts = {hosts, occupants[1], occupants[2], occupants[3], occupants[3], occupants[3]};
+    addresses = {addresses, relocation_address(trial, 1, 3), relocation_address(trial, 2, 3),
+                 relocation_address(trial, 3, 1), relocation_address(trial, 3, 2), relocation_address(trial, 3, 3)};
+`endif
     foreach (hosts[i]) expect_bound(hosts[i], addresses[i]);
     checkpoint($sformatf("relocation to way 0, trial %0d", trial));
     release_all(hosts, addresses);
@@ -1961,6 +2052,9 @@ module gesso_abi_tb;
     host_t f;
     host_t g;
     host_t z;
+`ifdef GESSO_ABI_W4
+    host_t r;
+`endif
     logic [8:0] k[WAYS];
     int vlan;
     bit usable;
@@ -1969,9 +2063,17 @@ module gesso_abi_tb;
     for (int attempt = 0; attempt < 16; attempt++) begin
       key = random_host(13, vlan);
       for (int w = 0; w < WAYS; w++) k[w] = slot_index(key, w);
+`ifdef GESSO_ABI_W4
+      // X, P and Y also take the new key's way 3 slot, which R holds; every other slot of R is on the circle
+      x = solved_host(14, vlan, k, 4'b1011);
+      p = solved_host(15, vlan, k, 4'b1110);
+      y = solved_host(16, vlan, k, 4'b1101);
+      r = solved_host(21, vlan, k, 4'b1111);
+`else
       x = slot_host(14, vlan, 0, k[0], 1, k[1]);
       p = slot_host(15, vlan, 1, k[1], 2, k[2]);
       y = slot_host(16, vlan, 2, k[2], 0, k[0]);
+`endif
       f = slot_host(17, vlan, 0, slot_index(p, 0));
       g = slot_host(18, vlan, 1, slot_index(y, 1));
       z = slot_host(19, vlan, 2, slot_index(x, 2));
@@ -1992,17 +2094,29 @@ module gesso_abi_tb;
     release_address(g, relocation_address(trial, 5, 0));
     release_address(z, relocation_address(trial, 6, 0));
     release_address(z, relocation_address(trial, 6, 1));
+`ifdef GESSO_ABI_W4
+    // Z keeps only its way 2 copy; R goes in behind X, P and Y
+    release_address(z, relocation_address(trial, 6, 3));
+    bind_address(r, relocation_address(trial, 8, 1));
+`endif
     settle(0);
     checks++;
     if (model.slot_owner(0, k[0]) < 0 || model.slot_owner(1, k[1]) < 0 || model.slot_owner(2, k[2]) < 0
         || model.slot_owner(2, slot_index(x, 2)) < 0 || model.slot_owner(0, slot_index(p, 0)) < 0
         || model.slot_owner(1, slot_index(y, 1)) < 0)
       fail("circle relocation setup: a planned slot is free");
+`ifdef GESSO_ABI_W4
+    if (model.slot_owner(3, k[3]) < 0) fail("circle relocation setup: the way 3 slot is free");
+`endif
 
     hosts = {x, p, y, f, g, z, key};
     addresses = {relocation_address(trial, 1, 1), relocation_address(trial, 2, 1), relocation_address(trial, 3, 1),
                  relocation_address(trial, 4, 1), relocation_address(trial, 5, 1), relocation_address(trial, 6, 2),
                  relocation_address(trial, 7, 1)};
+`ifdef GESSO_ABI_W4
+    hosts.push_back(r);
+    addresses.push_back(relocation_address(trial, 8, 1));
+`endif
     if (install_key) begin
       bind_address(key, relocation_address(trial, 7, 1));
       settle(0);
@@ -2027,6 +2141,9 @@ module gesso_abi_tb;
       key = random_host(20, vlan);
       for (int w = 0; w < WAYS; w++) holders[w] = slot_host(14 + w, vlan, w, slot_index(key, w));
       usable = slots_free({key, holders[0], holders[1], holders[2]});
+`ifdef GESSO_ABI_W4
+      usable = usable && slots_free({holders[3]});
+`endif
       if (usable) break;
     end
     checks++;
@@ -2054,7 +2171,13 @@ module gesso_abi_tb;
       for (int a = 0; a < WAYS; a++) expect_bound(holders[w], relocation_address(20, w, a));
     checkpoint("dead-end relocation");
     for (int w = 0; w < WAYS; w++)
-      for (int a = 0; a < WAYS; a++) release_address(holders[w], relocation_address(20, w, a));
+      for (int a = 0; a < WAYS; a++) begin
+        release_address(holders[w], relocation_address(20, w, a));
+`ifdef GESSO_ABI_W4
+        // Sixteen releases in a row would overrun the four-entry learn queue
+        send_idle(4);
+`endif
+      end
     settle(0);
   endtask
 
@@ -2263,7 +2386,11 @@ module gesso_abi_tb;
 
   task automatic test_rate();
     int unused;
+`ifdef GESSO_ABI_W4
+    logic [47:0] keys[8];
+`else
     logic [47:0] keys[6];
+`endif
     logic [8:0] key_index[WAYS];
     logic [10:0] planned[$];
     bit usable;
@@ -2384,12 +2511,21 @@ module gesso_abi_tb;
                                                            key_index[k - 1]);
       for (int k = 4; k <= 5; k++) keys[k] = colliding_mac({8'h02, 8'(8'hc0 + k), random32()}, 111, 5'd11, k - 4,
                                                            model.hash.index(keys[3], 111, 5'd11, k - 4));
+`ifdef GESSO_ABI_W4
+      // Keys 6 and 7 hold the way 3 slots of keys 0 and 3, and each can move at once
+      keys[6] = colliding_mac({8'h02, 8'hc6, random32()}, 111, 5'd11, 3, key_index[3]);
+      keys[7] = colliding_mac({8'h02, 8'hc7, random32()}, 111, 5'd11, 3, model.hash.index(keys[3], 111, 5'd11, 3));
+`endif
 
       // Every slot of keys 1, 2, 4 and 5 and key 3's way 2 slot must differ and be free
       planned.delete();
       for (int k = 1; k <= 5; k++)
         for (int w = 0; w < WAYS; w++)
           if (k != 3 || w == 2) planned.push_back({2'(w), model.hash.index(keys[k], 111, 5'd11, w)});
+`ifdef GESSO_ABI_W4
+      for (int k = 6; k <= 7; k++)
+        for (int w = 0; w < WAYS; w++) planned.push_back({2'(w), model.hash.index(keys[k], 111, 5'd11, w)});
+`endif
       usable = 1;
       foreach (planned[i]) begin
         if (model.slot_owner(planned[i] >> 9, planned[i] & 11'h1ff) >= 0) usable = 0;
@@ -2405,6 +2541,16 @@ module gesso_abi_tb;
       for (int a = 1; a <= (k == 2 || k == 5 ? 2 : 1); a++)
         dhcp_request(11, 111, keys[k], {8'd10, 8'd111, 8'(k), 8'(a)}, 32'hcc00_0000 + 32'(4 * k + a));
     end
+`ifdef GESSO_ABI_W4
+    // Keys 6 and 7 fill their four ways and keep only the way 3 copy
+    for (int k = 6; k <= 7; k++) begin
+      for (int a = 1; a <= 4; a++)
+        dhcp_request(11, 111, keys[k], {8'd10, 8'd111, 8'(k), 8'(a)}, 32'hcc00_0000 + 32'(4 * k + a));
+      for (int a = 1; a <= 3; a++)
+        unused = send(abi_frames::dhcp_frame(11, 111, keys[k], 0, DHCP_RELEASE, 32'hcd00_0000 + 32'(4 * k + a),
+                                             keys[k], {8'd10, 8'd111, 8'(k), 8'(a)}), REASON_DHCP_CLIENT);
+    end
+`endif
     settle(0);
     checks++;
     for (int w = 0; w < WAYS; w++)
@@ -2415,6 +2561,10 @@ module gesso_abi_tb;
       for (int a = 1; a <= (k == 2 || k == 5 ? 2 : 1); a++)
         unused = send(abi_frames::ipv4_frame(11, 111, keys[k], {8'd10, 8'd111, 8'(k), 8'(a)}, 32'h0a63_0001),
                       REASON_BOUND);
+`ifdef GESSO_ABI_W4
+    for (int k = 6; k <= 7; k++)
+      unused = send(abi_frames::ipv4_frame(11, 111, keys[k], {8'd10, 8'd111, 8'(k), 8'd4}, 32'h0a63_0001), REASON_BOUND);
+`endif
     checkpoint("rate relocation chain");
     set_event_mask(16'h01fe);
 

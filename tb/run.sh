@@ -3,7 +3,24 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-$root/build/bench}
+
+# Level: the released block or its four-way derivative, each in its own folder
+level=${LEVEL:-gesso_abi}
+case "$level" in
+  gesso_abi)
+    defines=()
+    build=${BENCH_BUILD:-$root/build/bench}
+    ;;
+  gesso_abi_w4)
+    defines=(-DGESSO_ABI_W4)
+    build=${BENCH_BUILD:-$root/build/bench_w4}
+    ;;
+  *)
+    echo "LEVEL must be gesso_abi or gesso_abi_w4, not $level"
+    exit 1
+    ;;
+esac
+
 period_ns=0.853333
 tests=(workload dhcp nd arp_ip rate lease capacity ecc events reset_core reset_pkt_apb reset_min)
 if [ $# -gt 0 ]; then
@@ -28,9 +45,9 @@ done
 bench=("$root/tb/abi_tb_frames_pkg.sv" "$root/tb/abi_tb_model_pkg.sv" "$root/tb/gesso_abi_tb.sv")
 
 mkdir -p "$build"
-echo "building in $build"
+echo "building $level in $build"
 if ! verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module gesso_abi_tb -Mdir "$build/obj" -o gesso_abi_tb \
+    --top-module gesso_abi_tb -Mdir "$build/obj" -o gesso_abi_tb "${defines[@]}" \
     "${rtl[@]}" "${macros[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   tail -n 40 "$build/build.log"
   echo "build failed"

@@ -593,3 +593,48 @@ Budgets
      - under 10% of standard-cell area
    * - SLVT
      - at most 35% of cells
+
+Four-way derivative
+-------------------
+
+``gesso_abi_w4`` is the same RTL built with WAYS = 4 under a top cell name of its own, so that both builds can sit in
+one chip. The define GESSO_ABI_W4 selects the name and the parameter, and the testbench takes the same define. The
+derivative has the same ports, pin order, clocks, modes, constraints and port budgets as the released block, and its
+own sign-off configuration and build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - gesso_abi
+     - gesso_abi_w4
+   * - WAYS
+     - 3
+     - 4
+   * - Table macros
+     - 12
+     - 16
+   * - Macro area with the event queue
+     - 17,416 um2
+     - 23,034 um2
+   * - Slots
+     - 1,536
+     - 2,048
+   * - Mean fill at first failure
+     - 1,193
+     - 1,779
+   * - Worst trial
+     - 1,026
+     - 1,590
+   * - Usable capacity
+     - 1,000
+     - 1,500
+
+The fill figures come from the same 300 trials as in Relocation. We state the derivative's usable capacity as 1,500
+bindings (73% of the slots), 90 under the worst trial. That is about 1.7 standard deviations of the trials (52.5),
+more than the 26 left at WAYS = 3, because the RTL draws its walk from an LFSR rather than the model's generator and
+300 trials show little of the tail. The testbench built with the define fills the table to 1,500 without a learn
+failure, and a model test holds the mean, the worst trial and the usable figure.
+
+The derivative's outline is not fixed yet. Its floorplan, clock-tree budget and power grid are derived again for the
+larger core when it is, and its limits carry no outline until then.

@@ -1,8 +1,25 @@
-# Implementation flow of gesso_abi
+# Implementation flow of gesso_abi and of its four-way derivative gesso_abi_w4
 
-FLOW_DIR ?= build/flow
 NUM_CORES ?= 4
+
+# Levels
+# Both levels share the RTL, the constraints and the hooks. The derivative has
+# its own settings (flow/config_w4.mk), build folder and views.
+LEVEL ?= gesso_abi
+ifeq ($(LEVEL),gesso_abi)
+FLOW_DIR ?= build/flow
+FLOW_CONFIG = flow/config.mk
 WAYS ?= 3
+else ifeq ($(LEVEL),gesso_abi_w4)
+FLOW_DIR ?= build/flow_w4
+FLOW_CONFIG = flow/config_w4.mk
+WAYS ?= 4
+CHECKS_WORK ?= build/checks_w4
+HANDOFF_DIR ?= build/handoff_w4
+HANDOFF_CASE_DIR ?= build/handoff_case_w4
+else
+$(error LEVEL must be gesso_abi or gesso_abi_w4)
+endif
 
 # The platform sets its own list, so ours goes on the command line. DFFHQx4 and
 # DFFLQx4 have no scan twin.
@@ -10,8 +27,8 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 FLOW_SDC = constraints/gesso_abi.flow.sdc
 FLOW_WORK = $(abspath $(FLOW_DIR))
-RESULTS = $(FLOW_WORK)/results/asap7/gesso_abi/base
-OBJECTS = $(FLOW_WORK)/objects/asap7/gesso_abi/base
+RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/base
+OBJECTS = $(FLOW_WORK)/objects/asap7/$(LEVEL)/base
 STAMPS = $(FLOW_WORK)/stamps
 
 # Our copy of the kit's SLVT cell view (flow/config.mk tells why)
@@ -22,7 +39,7 @@ $(SLVT_CELL_LEF): scripts/cell_pin_access.py $(KIT_SLVT_LEF)
 	mkdir -p $(dir $@)
 	python3 scripts/cell_pin_access.py $(KIT_SLVT_LEF) $@ --pin ICGx8DC_ASAP7_75t_SL/CLK
 
-ORFS_OVERRIDES = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) SDC_FILE=$(abspath $(FLOW_SDC)) \
+ORFS_OVERRIDES = DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) SDC_FILE=$(abspath $(FLOW_SDC)) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS='WAYS $(WAYS)' \
   SLVT_CELL_LEF=$(SLVT_CELL_LEF)
 ifdef VERILOG_FILES
@@ -74,7 +91,7 @@ check-floorplan-case: place
 	! RESULTS_DIR=$(RESULTS) OBJECTS_DIR=$(OBJECTS) WAYS=$(WAYS) \
 	  FLOORPLAN_DAMAGE=tests/cases/floorplan_damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW_WORK)/check_floorplan_case.log
-	for key in orientation pins scan layers rowgap; do \
+	for key in orientation pins scan layers rowgap straps; do \
 	  grep -q "^FAIL $$key:" $(FLOW_WORK)/check_floorplan_case.log || { echo "no $$key failure"; exit 1; }; \
 	done
 
@@ -125,7 +142,7 @@ ci-checks: ci-global-place
 	! RESULTS_DIR=$(CI_RESULTS) OBJECTS_DIR=$(CI_OBJECTS) WAYS=$(WAYS) \
 	  FLOORPLAN_DAMAGE=tests/cases/floorplan_damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CI_FLOW_DIR)/check_floorplan_case.log
-	for key in orientation pins scan layers rowgap; do \
+	for key in orientation pins scan layers rowgap straps; do \
 	  grep -q "^FAIL $$key:" $(CI_FLOW_DIR)/check_floorplan_case.log || { echo "no $$key failure"; exit 1; }; \
 	done
 	signoff run signoff/gesso_abi.toml --early $(CI_RESULTS)/3_place.odb
@@ -190,7 +207,7 @@ signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j4 --output-sync=target checks checks-cases FLOW_DIR=$(FLOW_DIR) \
 	  > $(CHECKS_WORK)/checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/gesso_abi.toml -D flow=$(FLOW_DIR) --record || status=1; \
+	signoff run signoff/$(LEVEL).toml -D flow=$(FLOW_DIR) --record || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_WORK)/checks.log; \
 	exit $$status
@@ -202,7 +219,7 @@ signoff: final
 # set_driving_cell, which write_timing_model would count into every arc, and
 # the models also without set_load, which it would add to every load of its
 # tables.
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_CORNERS = SS TT FF
@@ -210,12 +227,12 @@ HANDOFF_MODES = func shift
 HANDOFF_JOBS ?= 3
 HANDOFF_OPENROAD = openroad -no_splash -no_init -threads 1 -exit
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(HANDOFF_DIR)/gesso_abi_$(mode)_$(corner).lib))
+  $(HANDOFF_DIR)/$(LEVEL)_$(mode)_$(corner).lib))
 # The insertion table takes six sessions in a row, so it is started first.
-HANDOFF_VIEWS = $(HANDOFF_DIR)/gesso_abi.spef $(HANDOFF_DIR)/gesso_abi.insertion.txt $(HANDOFF_MODELS) \
-  $(HANDOFF_DIR)/gesso_abi.lef $(HANDOFF_DIR)/gesso_abi.gds $(HANDOFF_DIR)/gesso_abi.v \
-  $(HANDOFF_DIR)/gesso_abi.scan_chains.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/gesso_abi.$(mode).sdc)
-HANDOFF_MODEL_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/model/gesso_abi.$(mode).sdc)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(LEVEL).spef $(HANDOFF_DIR)/$(LEVEL).insertion.txt $(HANDOFF_MODELS) \
+  $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).v \
+  $(HANDOFF_DIR)/$(LEVEL).scan_chains.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(LEVEL).$(mode).sdc)
+HANDOFF_MODEL_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/model/$(LEVEL).$(mode).sdc)
 
 .PHONY: handoff-views handoff-check handoff-check-lef handoff-check-liberty
 .PHONY: handoff-check-case handoff-check-lef-case handoff-check-liberty-case
@@ -234,19 +251,19 @@ define handoff_session
 	$(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(2).log; exit 1; }
 endef
 
-$(HANDOFF_DIR)/gesso_abi.gds: $(HANDOFF_RESULTS)/6_final.gds
+$(HANDOFF_DIR)/$(LEVEL).gds: $(HANDOFF_RESULTS)/6_final.gds
 	cp $< $@
 
-$(HANDOFF_DIR)/gesso_abi.v: $(HANDOFF_RESULTS)/6_final.v
+$(HANDOFF_DIR)/$(LEVEL).v: $(HANDOFF_RESULTS)/6_final.v
 	cp $< $@
 
-$(HANDOFF_DIR)/gesso_abi.%.sdc: constraints/gesso_abi.%.sdc
+$(HANDOFF_DIR)/$(LEVEL).%.sdc: constraints/gesso_abi.%.sdc
 	cp $< $@
 
-$(HANDOFF_DIR)/gesso_abi.scan_chains.txt: $(HANDOFF_RESULTS)/6_final.v
+$(HANDOFF_DIR)/$(LEVEL).scan_chains.txt: $(HANDOFF_RESULTS)/6_final.v
 	python3 scripts/write_scan_chains.py --netlist $< --output $@
 
-$(HANDOFF_WORK)/model/gesso_abi.%.sdc: constraints/gesso_abi.%.sdc
+$(HANDOFF_WORK)/model/$(LEVEL).%.sdc: constraints/gesso_abi.%.sdc
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $< > $@
 	! grep -n 'set_driving_cell\|set_load' $@
@@ -254,29 +271,29 @@ $(HANDOFF_WORK)/model/gesso_abi.%.sdc: constraints/gesso_abi.%.sdc
 # The shift models and insertion rows also leave scan_en free. OpenSTA passes no
 # rising edge through a clock gate whose SE is held at 1, which left 12,303 gated
 # flops unclocked and the shift models of run r26 without arcs at 15 scan ports.
-$(HANDOFF_WORK)/model/gesso_abi.shift.sdc: constraints/gesso_abi.shift.sdc
+$(HANDOFF_WORK)/model/$(LEVEL).shift.sdc: constraints/gesso_abi.shift.sdc
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell /d' -e '/^set_load /d' -e '/^set_case_analysis 1 \[get_ports scan_en\]/d' $< > $@
 	! grep -n 'set_driving_cell\|set_load\|get_ports scan_en\]$$' $@
 
-$(HANDOFF_WORK)/reference/gesso_abi.%.sdc: constraints/gesso_abi.%.sdc
+$(HANDOFF_WORK)/reference/$(LEVEL).%.sdc: constraints/gesso_abi.%.sdc
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell /d' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(HANDOFF_DIR)/gesso_abi.lef: $(HANDOFF_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/$(LEVEL).lef: $(HANDOFF_RESULTS)/6_final.odb
 	$(call handoff_session,VIEWS_KIND=lef VIEWS_ODB=$< VIEWS_OUTPUT=$@ \
 	  $(HANDOFF_OPENROAD) scripts/write_views.tcl,lef)
 
-$(HANDOFF_DIR)/gesso_abi.spef: $(HANDOFF_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/$(LEVEL).spef: $(HANDOFF_RESULTS)/6_final.odb
 	$(call handoff_session,VIEWS_KIND=spef VIEWS_ODB=$< VIEWS_OUTPUT=$@ \
 	  $(HANDOFF_OPENROAD) scripts/write_views.tcl,spef)
 
 define handoff_model
-$(HANDOFF_DIR)/gesso_abi_$(1)_$(2).lib: $(HANDOFF_DIR)/gesso_abi.spef $(HANDOFF_WORK)/model/gesso_abi.$(1).sdc
+$(HANDOFF_DIR)/$(LEVEL)_$(1)_$(2).lib: $(HANDOFF_DIR)/$(LEVEL).spef $(HANDOFF_WORK)/model/$(LEVEL).$(1).sdc
 	$$(call handoff_session,VIEWS_KIND=model VIEWS_ODB=$(HANDOFF_RESULTS)/6_final.odb VIEWS_CORNER=$(2) \
-	  VIEWS_SDC=$(HANDOFF_WORK)/model/gesso_abi.$(1).sdc VIEWS_SPEF=$(HANDOFF_DIR)/gesso_abi.spef \
-	  VIEWS_LIBRARY=gesso_abi_$(1)_$(2) VIEWS_OUTPUT=$$@ $(HANDOFF_OPENROAD) scripts/write_views.tcl,model_$(1)_$(2))
+	  VIEWS_SDC=$(HANDOFF_WORK)/model/$(LEVEL).$(1).sdc VIEWS_SPEF=$(HANDOFF_DIR)/$(LEVEL).spef \
+	  VIEWS_LIBRARY=$(LEVEL)_$(1)_$(2) VIEWS_OUTPUT=$$@ $(HANDOFF_OPENROAD) scripts/write_views.tcl,model_$(1)_$(2))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_model,$(mode),$(corner)))))
@@ -284,8 +301,8 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 # The clock check fails on this layout's insertion delays, so its verdict is
 # not the target's. The table is written only when every session measured
 # every clock.
-$(HANDOFF_DIR)/gesso_abi.insertion.txt: $(HANDOFF_DIR)/gesso_abi.spef $(HANDOFF_MODEL_SDC)
-	-CLOCK_ODB=$(HANDOFF_RESULTS)/6_final.odb CLOCK_SPEF=$(HANDOFF_DIR)/gesso_abi.spef \
+$(HANDOFF_DIR)/$(LEVEL).insertion.txt: $(HANDOFF_DIR)/$(LEVEL).spef $(HANDOFF_MODEL_SDC)
+	-CLOCK_TOP=$(LEVEL) CLOCK_ODB=$(HANDOFF_RESULTS)/6_final.odb CLOCK_SPEF=$(HANDOFF_DIR)/$(LEVEL).spef \
 	  CLOCK_SDC_DIR=$(HANDOFF_WORK)/model CLOCK_CORNERS='$(HANDOFF_CORNERS)' CLOCK_MODES='$(HANDOFF_MODES)' \
 	  CLOCK_TABLE=$@ $(HANDOFF_OPENROAD) checks/clock_measure.tcl > $(HANDOFF_WORK)/insertion.log 2>&1
 	@grep -q '^CHECK clock_measure' $(HANDOFF_WORK)/insertion.log && test -f $@ || \
@@ -295,19 +312,19 @@ $(HANDOFF_DIR)/gesso_abi.insertion.txt: $(HANDOFF_DIR)/gesso_abi.spef $(HANDOFF_
 # The abstract is compared with the GDS, and the functional models at SS and
 # FF with the layout's own timing of a few boundary paths. The netlist is
 # judged by the sign-off command's equivalence and gate-level runs.
-HANDOFF_CASE_DIR = build/handoff_case
-HANDOFF_CHECK_LEF = $(PYTHON_EXE) scripts/check_views.py lef --lef $(HANDOFF_DIR)/gesso_abi.lef \
-  --gds $(HANDOFF_DIR)/gesso_abi.gds
-HANDOFF_CHECK_LIBERTY = python3 scripts/check_views.py liberty --models $(HANDOFF_DIR) \
+HANDOFF_CASE_DIR ?= build/handoff_case
+HANDOFF_CHECK_LEF = $(PYTHON_EXE) scripts/check_views.py lef --top $(LEVEL) --lef $(HANDOFF_DIR)/$(LEVEL).lef \
+  --gds $(HANDOFF_DIR)/$(LEVEL).gds
+HANDOFF_CHECK_LIBERTY = python3 scripts/check_views.py liberty --top $(LEVEL) --models $(HANDOFF_DIR) \
   --odb $(HANDOFF_RESULTS)/6_final.odb --spef $(HANDOFF_RESULTS)/6_final.spef \
-  --sdc $(HANDOFF_WORK)/reference/gesso_abi.func.sdc
+  --sdc $(HANDOFF_WORK)/reference/$(LEVEL).func.sdc
 
 handoff-check: handoff-check-lef handoff-check-liberty
 
 handoff-check-lef:
 	$(HANDOFF_CHECK_LEF)
 
-handoff-check-liberty: $(HANDOFF_WORK)/reference/gesso_abi.func.sdc
+handoff-check-liberty: $(HANDOFF_WORK)/reference/$(LEVEL).func.sdc
 	$(HANDOFF_CHECK_LIBERTY) --work $(HANDOFF_WORK)
 
 # Each check must reject a damaged view, and name the damaged pin or arc.
@@ -327,6 +344,6 @@ handoff-check-lef-case:
 	$(call handoff_expect_failure,$(HANDOFF_CHECK_LEF) \
 	  --damage tests/cases/handoff/lef_damage.txt,lef_case,$(LEF_CASE_FAILURE))
 
-handoff-check-liberty-case: $(HANDOFF_WORK)/reference/gesso_abi.func.sdc
+handoff-check-liberty-case: $(HANDOFF_WORK)/reference/$(LEVEL).func.sdc
 	$(call handoff_expect_failure,$(HANDOFF_CHECK_LIBERTY) --corners SS --work $(HANDOFF_CASE_DIR) \
 	  --damage tests/cases/handoff/liberty_damage.txt,liberty_case,$(LIBERTY_CASE_FAILURE))

@@ -23,12 +23,20 @@ set ways [dict size $table]
 # Each site of the 3 x 3 grid holds one bank: word 0 mirrored on its west side
 # and word 1 upright on its east side, their pins facing across a 14 um channel.
 # Neighbouring sites abut back to back. Columns count from the west and rows
-# from the south, and the south-west site stays open for the check logic.
+# from the south, and the south-west site stays open for the check logic. With
+# four ways the plan with the west-middle site open instead can be placed with
+# TABLE_OPEN_SITE=west_middle; on the first placement its array-wide paths were
+# the longer ones (specification, Four-way derivative).
 set sites [dict create \
   3 {0 {1 1 1 2} 1 {2 1 2 2} 2 {1 0 2 0}} \
-  4 {0 {0 1 0 2} 1 {1 1 1 2} 2 {2 1 2 2} 3 {1 0 2 0}}]
-if {![dict exists $sites $ways]} {
-  utl::error FLW 901 "No bank site plan for $ways ways"
+  4 {0 {0 1 0 2} 1 {1 1 1 2} 2 {2 1 2 2} 3 {1 0 2 0}} \
+  4,west_middle {0 {0 0 0 2} 1 {1 1 1 2} 2 {2 1 2 2} 3 {1 0 2 0}}]
+set plan $ways
+if {[info exists ::env(TABLE_OPEN_SITE)] && $::env(TABLE_OPEN_SITE) ne "south_west"} {
+  set plan $ways,$::env(TABLE_OPEN_SITE)
+}
+if {![dict exists $sites $plan]} {
+  utl::error FLW 901 "No bank site plan for $ways ways with the $::env(TABLE_OPEN_SITE) site open"
 }
 set macro_width 16.72
 set macro_height 84.0
@@ -43,7 +51,7 @@ set site_width [expr {2.0 * $macro_width + $channel}]
 # (0.27 um), and the macros' row halos of 1 um leave no cell row inside it.
 set row_gap 2.16
 
-dict for {way banks} [dict get $sites $ways] {
+dict for {way banks} [dict get $sites $plan] {
   foreach {column row} $banks bank {0 1} {
     set x [expr {$core_right - (3 - $column) * $site_width}]
     set y [expr {$core_top - (3 - $row) * $macro_height - (2 - $row) * $row_gap}]
@@ -62,9 +70,47 @@ foreach inst [$block getInsts] {
   }
 }
 set queue [lsort -dictionary $queue]
-set x [expr {$core_left + 0.30 * ($core_right - $core_left)}]
+
+# The M5 straps drop onto the register files' M4 supply bars, and each file must
+# sit under two straps of each net, or its drop rises (1.84% against 1.03% at
+# the placement of a trial with one strap). With a 5.4 um pitch that leaves a
+# window of about 0.11 um in each pitch for the pair. The pair starts at 0.30 of
+# the core width and moves east, 1 nm at a time, to the first position in it.
+# These figures are those of flow/pdn.tcl.
+set strap_offset 0.3
+set strap_pitch 5.4
+set strap_width 0.12
+set strap_step 0.192
+set queue_master [[$block findInst [lindex $queue 0]] getMaster]
+set queue_width [expr {double([$queue_master getWidth]) / $dbu}]
+set bar_inset 0.048
+
+proc straps_over {left right} {
+  global core_left strap_offset strap_pitch strap_width strap_step
+  set counts {0 0}
+  foreach net {0 1} {
+    set first [expr {$core_left + $strap_offset + $net * $strap_step - $strap_width / 2.0}]
+    set index [expr {int(ceil(($left - $first) / $strap_pitch - 1e-9))}]
+    while {$first + $index * $strap_pitch + $strap_width <= $right + 1e-9} {
+      lset counts $net [expr {[lindex $counts $net] + 1}]
+      incr index
+    }
+  }
+  return [expr {min([lindex $counts 0], [lindex $counts 1])}]
+}
+
+set start [expr {$core_left + 0.30 * ($core_right - $core_left)}]
+set x $start
+while {[straps_over [expr {$x + $bar_inset}] [expr {$x + $queue_width - $bar_inset}]] < 2
+       || [straps_over [expr {$x + $queue_width + $bar_inset}] [expr {$x + 2 * $queue_width - $bar_inset}]] < 2} {
+  set x [expr {$x + 0.001}]
+  if {$x > $start + $strap_pitch} {
+    utl::error FLW 902 "No position within one strap pitch puts two straps of each net over both register files"
+  }
+}
+puts [format "Event queue at x %.4f um, %.4f um east of 0.30 of the core width" $x [expr {$x - $start}]]
 place_macro -macro_name [lindex $queue 0] -location [list $x $core_bottom] -orientation R0
-place_macro -macro_name [lindex $queue 1] -location [list [expr {$x + 8.36}] $core_bottom] -orientation MY
+place_macro -macro_name [lindex $queue 1] -location [list [expr {$x + $queue_width}] $core_bottom] -orientation MY
 
 # Keep-outs
 # Rows shorter than 14 um beside a macro get no tap, so such gaps are blocked,

@@ -2,8 +2,14 @@
 // Headers arrive on clk_pkt, are parsed and checked against the binding table on clk_core at
 // three core cycles per header, and leave as one verdict each on clk_pkt. Software reaches the
 // configuration, the counters, the table commands and the event queue over APB on clk_apb.
+// The derivative with four ways is the same design under a top cell name of its own.
+`ifdef GESSO_ABI_W4
+module gesso_abi_w4 #(
+  parameter int WAYS = 4
+`else
 module gesso_abi #(
   parameter int WAYS = 3
+`endif
 ) (
   input  logic          clk_core,
   input  logic          clk_pkt,

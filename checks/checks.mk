@@ -4,7 +4,8 @@ PYTHON ?= python3
 CHECKS_FLOW ?= $(or $(FLOW_DIR),build/flow)
 CHECKS_WORK ?= build/checks
 CHECKS_OPENROAD = openroad -no_splash -no_init -threads 1 -exit
-CHECKS_RESULTS = $(CHECKS_FLOW)/results/asap7/gesso_abi/*
+CHECKS_TOP ?= $(or $(LEVEL),gesso_abi)
+CHECKS_RESULTS = $(CHECKS_FLOW)/results/asap7/$(CHECKS_TOP)/*
 
 XPROP_NETLIST ?= $(firstword $(wildcard $(CHECKS_RESULTS)/1_2_yosys.v))
 XPROP_HEADERS ?= tests/cases/checks/xprop_headers.txt
@@ -28,11 +29,11 @@ VT_ODB ?= $(FINAL_ODB)
 checks: check-xprop check-scan-flush check-clocks check-hold-cells check-vt-share check-utilization
 
 check-xprop:
-	$(PYTHON) checks/xprop/run.py --netlist '$(XPROP_NETLIST)' --headers $(XPROP_HEADERS) \
+	$(PYTHON) checks/xprop/run.py --netlist '$(XPROP_NETLIST)' --top $(CHECKS_TOP) --headers $(XPROP_HEADERS) \
 	  --work $(CHECKS_WORK)/xprop
 
 check-scan-flush:
-	$(PYTHON) checks/scan_flush/run.py --netlist '$(SCAN_NETLIST)' --work $(CHECKS_WORK)/scan_flush
+	$(PYTHON) checks/scan_flush/run.py --netlist '$(SCAN_NETLIST)' --top $(CHECKS_TOP) --work $(CHECKS_WORK)/scan_flush
 
 check-clocks:
 	CLOCK_ODB='$(CLOCK_ODB)' CLOCK_SPEF='$(CLOCK_SPEF)' CLOCK_SDC_DIR=constraints \
@@ -60,13 +61,13 @@ checks-cases: check-xprop-case check-scan-flush-case check-clocks-case check-hol
   check-vt-share-case check-utilization-case
 
 check-xprop-case:
-	$(call expect_failure,$(PYTHON) checks/xprop/run.py --netlist '$(XPROP_NETLIST)' --headers $(XPROP_HEADERS) \
+	$(call expect_failure,$(PYTHON) checks/xprop/run.py --netlist '$(XPROP_NETLIST)' --top $(CHECKS_TOP) --headers $(XPROP_HEADERS) \
 	  --work $(CHECKS_WORK)/xprop_case --damage tests/cases/checks/xprop_damage.txt,xprop_case)
 
 check-scan-flush-case:
-	$(call expect_failure,$(PYTHON) checks/scan_flush/run.py --netlist '$(SCAN_NETLIST)' \
+	$(call expect_failure,$(PYTHON) checks/scan_flush/run.py --netlist '$(SCAN_NETLIST)' --top $(CHECKS_TOP) \
 	  --work $(CHECKS_WORK)/scan_flush_case --damage tests/cases/checks/scan_flush_damage.txt,scan_flush_case)
-	$(call expect_failure,$(PYTHON) checks/scan_flush/run.py --netlist '$(SCAN_NETLIST)' \
+	$(call expect_failure,$(PYTHON) checks/scan_flush/run.py --netlist '$(SCAN_NETLIST)' --top $(CHECKS_TOP) \
 	  --work $(CHECKS_WORK)/scan_flush_lost_bit --damage tests/cases/checks/scan_flush_lost_bit.txt,scan_flush_lost_bit)
 	@grep -q '^chain 3: shift length fails' $(CHECKS_WORK)/scan_flush_lost_bit.log
 

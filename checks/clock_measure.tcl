@@ -61,7 +61,7 @@ if {![info exists ::env(CLOCK_SESSION)]} {
       puts "note: no insertion table, no rows for [join $missing {, }]"
     } else {
       set table [open $::env(CLOCK_TABLE).part w]
-      puts $table "# Clock insertion delay of gesso_abi in ps: the arrivals of each clock edge at the sinks that it times,"
+      puts $table "# Clock insertion delay of [expr {[info exists ::env(CLOCK_TOP)] ? $::env(CLOCK_TOP) : "gesso_abi"}] in ps: the arrivals of each clock edge at the sinks that it times,"
       puts $table "# with the late derate of the constraints in [file normalize $::env(CLOCK_SDC_DIR)]"
       puts $table "# database [file normalize $::env(CLOCK_ODB)]"
       puts $table [format "%-6s %-6s %-9s %-5s %6s %8s %8s" corner mode clock edge sinks minimum maximum]

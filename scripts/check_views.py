@@ -276,7 +276,7 @@ def check_liberty(args):
         if reference is None:
             problems.append(f"{corner}: the reference session did not finish (see {log})")
             continue
-        model_path = os.path.join(args.models, f"gesso_abi_{args.mode}_{corner}.lib")
+        model_path = os.path.join(args.models, f"{args.top}_{args.mode}_{corner}.lib")
         if not os.path.isfile(model_path):
             problems.append(f"{corner}: no model {model_path}")
             continue
@@ -319,7 +319,7 @@ def check_liberty(args):
 
         # Shift models: every scan port needs an arc, since the parent times
         # its chains through them.
-        shift_path = os.path.join(args.models, f"gesso_abi_shift_{corner}.lib")
+        shift_path = os.path.join(args.models, f"{args.top}_shift_{corner}.lib")
         if not os.path.isfile(shift_path):
             problems.append(f"{corner}: no model {shift_path}")
             continue
@@ -346,6 +346,7 @@ def main():
 
     liberty = views.add_parser("liberty")
     liberty.add_argument("--models", required=True, help="folder of the timing models")
+    liberty.add_argument("--top", default="gesso_abi")
     liberty.add_argument("--mode", default="func")
     liberty.add_argument("--corners", nargs="+", default=["SS", "FF"])
     liberty.add_argument("--odb", required=True)

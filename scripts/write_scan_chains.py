@@ -19,7 +19,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        chains, flops = chain_trace.trace(netlist.read(args.netlist))
+        design = netlist.read(args.netlist)
+        chains, flops = chain_trace.trace(design)
     except (netlist.NetlistError, chain_trace.TraceError) as error:
         sys.exit(f"error: {error}")
     stitched = sum(chain.flops for chain in chains)
@@ -29,7 +30,7 @@ def main():
     # Position 1 is the element next to scan_in. A 1 in the last column marks
     # an inverter on the wire in front of the element.
     with open(args.output + ".part", "w") as table:
-        table.write(f"# Scan chains of gesso_abi from {os.path.abspath(args.netlist)}\n")
+        table.write(f"# Scan chains of {design.top} from {os.path.abspath(args.netlist)}\n")
         table.write("# chain position element instance inverted_before\n")
         for chain in chains:
             table.write(f"# chain {chain.index}: scan_in[{chain.index}] to scan_out[{chain.index}], "

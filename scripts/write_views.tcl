@@ -68,5 +68,5 @@ read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name gesso_abi $output.part
+write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name [[ord::get_db_block] getName] $output.part
 file rename -force $output.part $output

@@ -74,6 +74,7 @@ def damage(text, chains, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="gesso_abi", help="top module of the netlist")
     parser.add_argument("--macros", default="macros")
     parser.add_argument("--work", default="build/checks/scan_flush")
     parser.add_argument("--damage")
@@ -117,6 +118,8 @@ def main():
             chains, scan_flops = chain_trace.trace(design)
     except (netlist.NetlistError, chain_trace.TraceError, ValueError) as error:
         fail(f"{source}: {error}", 16)
+    if design.top != args.top:
+        fail(f"{source} holds {design.top}, not {args.top}", 16)
     chained = sum(chain.flops for chain in chains)
     print(f"netlist: {args.netlist}, {len(design.instances)} instances, {scan_flops} scan flops")
     if chained != scan_flops:
@@ -157,7 +160,7 @@ def main():
     # The kit has Verilog models of its RVT cells only, so LVT and SLVT cells, which
     # have the same function, are renamed to their RVT twins in our copy.
     text = CELL_LINE.sub(r"\1\2_ASAP7_75t_R\3", text)
-    simulated = os.path.join(args.work, "gesso_abi.v")
+    simulated = os.path.join(args.work, f"{args.top}.v")
     with open(simulated, "w") as handle:
         handle.write(text)
     own_cells = os.path.join(HERE, "cells.v")
@@ -176,7 +179,7 @@ def main():
     outputs = os.path.join(args.work, "scan_out.txt")
     if os.path.exists(outputs):
         os.remove(outputs)
-    command = ["iverilog", "-g2012", "-s", "scan_tb", "-o", binary, os.path.join(HERE, "scan_tb.sv"),
+    command = ["iverilog", "-g2012", f"-DDUT_TOP={args.top}", "-s", "scan_tb", "-o", binary, os.path.join(HERE, "scan_tb.sv"),
                simulated, own_cells] + macro_models + models
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:

@@ -1,6 +1,10 @@
 // Scan shift of every chain at 100 MHz, against the expected bits of the chain trace
 `timescale 1ps / 1ps
 
+`ifndef DUT_TOP
+`define DUT_TOP gesso_abi
+`endif
+
 module scan_tb;
 
   localparam int CHAINS = 16;
@@ -17,7 +21,7 @@ module scan_tb;
   wire           apb_pslverr;
   wire           apb_irq;
 
-  gesso_abi dut (
+  `DUT_TOP dut (
     .clk_core      (clock),
     .clk_pkt       (clock),
     .rst_core_n    (1'b1),

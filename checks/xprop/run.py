@@ -77,6 +77,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--headers", required=True)
+    parser.add_argument("--top", default="gesso_abi", help="top module of the netlist")
     parser.add_argument("--macros", default="macros")
     parser.add_argument("--work", default="build/checks/xprop")
     parser.add_argument("--damage")
@@ -111,8 +112,8 @@ def main():
         design = netlist.read(args.netlist)
     except (netlist.NetlistError, ValueError) as error:
         fail(f"{args.netlist}: {error}")
-    if design.top != "gesso_abi":
-        fail(f"{args.netlist} holds {design.top}, not gesso_abi")
+    if design.top != args.top:
+        fail(f"{args.netlist} holds {design.top}, not {args.top}")
     with open(args.netlist) as handle:
         text = handle.read()
     if args.damage:
@@ -125,7 +126,7 @@ def main():
                     fail(f"{args.damage}: cannot read {line.strip()!r}")
                 text = float_output(text, design, words[1])
     text = CELL_LINE.sub(r"\1\2_ASAP7_75t_R\3", text)
-    simulated = os.path.join(args.work, "gesso_abi.v")
+    simulated = os.path.join(args.work, f"{args.top}.v")
     with open(simulated, "w") as handle:
         handle.write(text)
 
@@ -145,7 +146,7 @@ def main():
 
     # Compile and run
     binary = os.path.join(args.work, "xprop.vvp")
-    command = ["iverilog", "-g2012", "-s", "xprop_tb", "-o", binary,
+    command = ["iverilog", "-g2012", f"-DDUT_TOP={args.top}", "-s", "xprop_tb", "-o", binary,
                os.path.join(HERE, "xprop_tb.sv"), simulated] + macro_models + models
     result = subprocess.run(command, capture_output=True, text=True)
     messages = [line for line in (result.stdout + result.stderr).splitlines()

@@ -1,6 +1,10 @@
 // Four-state run of the gate netlist: control outputs after reset and initialization
 `timescale 1ps / 1fs
 
+`ifndef DUT_TOP
+`define DUT_TOP gesso_abi
+`endif
+
 module xprop_tb;
 
   localparam real CORE_HALF_PERIOD = 853.333 / 2.0;
@@ -35,7 +39,7 @@ module xprop_tb;
   wire           apb_irq;
   wire [15:0]    scan_out;
 
-  gesso_abi dut (
+  `DUT_TOP dut (
     .clk_core      (clk_core),
     .clk_pkt       (clk_pkt),
     .rst_core_n    (rst_core_n),

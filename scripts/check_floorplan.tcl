@@ -124,6 +124,29 @@ foreach inst $queue {
   }
 }
 
+# Straps over the register files
+# Each event-queue register file must sit under two M5 straps of each net, each
+# strap wholly over the file's M4 supply bars of that net.
+foreach inst $queue {
+  foreach net {VDD VSS} {
+    set bars [[$inst findITerm $net] getBBox]
+    set straps 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+        if {[$wire xMin] >= [$bars xMin] && [$wire xMax] <= [$bars xMax]
+            && [$wire yMin] <= [$bars yMin] && [$wire yMax] >= [$bars yMax]} {
+          incr straps
+        }
+      }
+    }
+    puts "[$inst getName]: $straps $net straps"
+    if {$straps < 2} {
+      fail straps "[$inst getName] is under $straps M5 straps of $net, not two"
+    }
+  }
+}
+
 # Keep-outs
 # Every gap under 14 um between a macro and the core edge or another macro is
 # blocked, and holds no cell.

@@ -28,6 +28,15 @@ foreach inst [lreverse [$block getInsts]] {
   }
 }
 
+# The event-queue register files moved 0.3 um east, off the strap grid
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + round(0.3 * [$block getDbUnitsPerMicron])}] $y
+  }
+}
+
 # The header valid pin moved to the north edge
 set pin [lindex [[$block findBTerm hdr_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]

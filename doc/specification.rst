@@ -636,5 +636,5 @@ more than the 26 left at WAYS = 3, because the RTL draws its walk from an LFSR r
 300 trials show little of the tail. The testbench built with the define fills the table to 1,500 without a learn
 failure, and a model test holds the mean, the worst trial and the usable figure.
 
-The derivative's outline is not fixed yet. Its floorplan, clock-tree budget and power grid are derived again for the
-larger core when it is, and its limits carry no outline until then.
+The derivative's outline is sized by the same rule as the released block's (see Floorplan), from its own first
+synthesis.

@@ -225,6 +225,20 @@ analysis.
      - clk_apb
      - 3,000
 
+Hold at the header inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block assumes the worst case for hold at its header inputs: a minimum input delay of 0, counted from clk_pkt's mean
+arrival at the block's registers, as the constraints give it. An input register whose clock arrives after that mean
+then needs its port path delayed at FF, about three delay cells for each of the 1,088 bits of hdr_data and hdr_meta.
+That is most of the "other" class of the hold-cell count, 4,152 of the 9,595 hold and delay cells of run r36, and run
+r30's trace found 3,572 of them in front of the header receiver's input registers. The class takes about 1.7% of the
+block's standard-cell area, well inside the 10% budget.
+
+A parent that guarantees a larger minimum delay at these pins, for example from the clock-to-output delay of its own
+launch registers and the wire to the block, can ask for a build of the block against that figure, which drops most of
+these cells. The delivered views and constraints keep the minimum delay of 0.
+
 In shift mode scan_en and test_mode are held at 1, and the three clocks are one synchronous family, pulsed together by
 the tester. Both SDCs read the sign-off command's SDC helper (sdc.tcl, installed with the command), which defines
 at_mean_arrival. A parent that reads them must source the same helper, or replace each ``at_mean_arrival CLOCK`` by

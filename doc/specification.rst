@@ -636,5 +636,104 @@ more than the 26 left at WAYS = 3, because the RTL draws its walk from an LFSR r
 300 trials show little of the tail. The testbench built with the define fills the table to 1,500 without a learn
 failure, and a model test holds the mean, the worst trial and the usable figure.
 
-The derivative's outline is sized by the same rule as the released block's (see Floorplan), from its own first
-synthesis.
+Outline and floorplan at WAYS = 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline comes from its first synthesis (run r39), with the same rule as the released block. Its
+cells with scan flops take 16,276 um2, about 10,530 taps 307 um2 and the 18 macros 23,034 um2, so at 52% the core
+is about 76,200 um2. With the west edge 1.6 times the north edge and the core edges on the row, track and site grids
+at the north-east corner, the die is 221.616 x 354.586 um (78,582 um2) and the core 217.296 x 350.19 um, which the
+floorplan fills to 52.06%. flow/floorplan_w4.tcl holds these figures, and the level's sign-off configuration bounds
+the die area.
+
+The array is three columns of three bank sites, 142.3 x 256.3 um, flush with the north and east core edges. That
+leaves a west strip of 75 um and a south strip of 94 um, against 103 and 63 um at WAYS = 3, because the core grows
+taller with the fourth column. Ways 0, 1 and 2 hold the west, middle and east columns' two upper sites, way 3 the
+south row's middle and east sites, and the south-west site stays open for the check logic, as in the plan.
+
+Four ways leave one of the nine sites open, and the open site decides how far the check logic is from the farthest
+channel. Both candidates were placed from the same netlist and timed at SS on the placed database
+(scripts/report_array_paths.tcl, run r39). The released block's placement is given for reference.
+
+.. list-table:: Worst setup slack at SS after placement, ps (reach in um from startpoint to endpoint)
+   :header-rows: 1
+
+   * - Class
+     - WAYS = 3 (run r36)
+     - South-west open
+     - West-middle open
+   * - Into the column stages' write data
+     - -64.0 (292)
+     - -191.0 (360)
+     - -247.2 (222)
+   * - Injection mask into the write data
+     - +26.3 (324)
+     - -104.2 (355)
+     - -148.5 (377)
+   * - Read register through SEC-DED to the response
+     - +12.9
+     - -23.7
+     - -104.4
+   * - clk_core WNS, TNS
+     - -66.8, -4,792
+     - -191.0, -24,587
+     - -247.2, -90,946
+
+With the west-middle site open the placer does not gather the check logic into that site, which is closed on three
+sides, and spreads it along the west strip instead, so every class is worse. We keep the south-west site open. Neither
+plan keeps the array-wide paths within the released block's reach at placement, since the core is 30 um taller and
+the logic that feeds the write data (the forward buffer beside the core registers) sits under the array's south row.
+Those paths are repaired with the rest after the clock tree, and the first full run shows what is left.
+
+The event-queue register files sit on the south core edge as released, but their x position is set on the M5 strap
+grid. Each file must lie under two straps of each net, wholly over its M4 supply bars, or half its via stacks are
+lost. With a 5.4 um pitch and 8.36 um files, the pair has a window of about 0.11 um in each pitch. The macro script
+starts from 0.30 of the core width, as before, and moves east to the first position in the window: 5.09 um at
+WAYS = 4, and none at WAYS = 3, whose released position already lies in it. The floorplan check counts the straps
+over each file and fails on a pair moved 0.3 um off the window.
+
+Power grid at WAYS = 4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the released grid. The sign-off gives each macro its own Liberty power plus the specification's
+figure, about 6.3 mW for each 256x128 macro and 4.5 mW for each register file, so 109.8 mW of macros at WAYS = 4
+against 84.6 mW at WAYS = 3, and about 156 mW in all. The grid is judged before routing with scripts/grid_drop.tcl,
+which spreads the standard cells' power over their area and gives the macros the sign-off's figures. On the released
+block's placement it reads 1.02% (VDD) and 0.92% (VSS), where the sign-off of the same layout read 1.67% and 1.47%,
+so the placed figure is multiplied by 1.64 before it is compared with the 2% limit. The derivative's placement reads
+1.02% and 0.96% (run r39), about 1.67% and 1.57% at sign-off, which leaves 0.3 points. These figures are estimates,
+since the macros' Liberty is a typical view only.
+
+Clock-tree budget at WAYS = 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built by the same script, so only the distances and the sink count change. On the placed databases:
+
+.. list-table:: clk_core sinks after placement
+   :header-rows: 1
+
+   * - Figure
+     - WAYS = 3 (run r36)
+     - WAYS = 4 (run r39)
+   * - Sinks (registers and macro clock pins)
+     - 22,909
+     - 24,576
+   * - Port to the centre of the sinks
+     - 79 um
+     - 105 um
+   * - Farthest sink from the centre (Manhattan)
+     - 253 um
+     - 298 um
+   * - Extent of the sinks
+     - 188 x 318 um
+     - 207 x 347 um
+
+The depth stays at six cells, with 128 last-level buffers, each now driving about 8 leaves instead of 7.4. At
+WAYS = 3 the latest clk_core sink arrived at 292.6 ps at SS and the skew was 45.1 ps (run r36). The root wire grows
+by 25 um and the trunk's longest branch by about 45 um, at about 20 ps per 100 um on M6 and M7 with double spacing,
+which adds about 14 ps, and the larger fanout at the last level about 3 ps. The budget is therefore about 310 ps at
+SS for clk_core, 40 ps under the 350 ps target, and the skew about 55 ps inside clk_core, against 80 ps. clk_pkt and
+clk_apb keep their sinks and nearly their extent, and the clk_pkt root delay is set again from the built trees, so
+their figures and the skew between clk_core and clk_pkt (51.4 ps at WAYS = 3) move by the same few picoseconds. The
+clock pin slew depends on the leaves, which keep 24 pins within 35 um, so it stays near the released 37 ps at TT.
+

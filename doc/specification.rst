@@ -641,13 +641,13 @@ Outline and floorplan at WAYS = 4
 
 The derivative's outline comes from its first synthesis (run r39), with the same rule as the released block. Its
 cells with scan flops take 16,276 um2, about 10,530 taps 307 um2 and the 18 macros 23,034 um2, so at 52% the core
-is about 76,200 um2. With the west edge 1.6 times the north edge and the core edges on the row, track and site grids
-at the north-east corner, the die is 221.616 x 354.586 um (78,582 um2) and the core 217.296 x 350.19 um, which the
-floorplan fills to 52.06%. flow/floorplan_w4.tcl holds these figures, and the level's sign-off configuration bounds
+is about 76,200 um2. With the west edge 1.6 times the north edge and the core's north-east corner on the row, M4
+track and site grids, the die is 221.616 x 354.586 um (78,582 um2) and the core 217.296 x 349.92 um, which the
+floorplan fills to 52.1%. flow/floorplan_w4.tcl holds these figures, and the level's sign-off configuration bounds
 the die area.
 
 The array is three columns of three bank sites, 142.3 x 256.3 um, flush with the north and east core edges. That
-leaves a west strip of 75 um and a south strip of 94 um, against 103 and 63 um at WAYS = 3, because the core grows
+leaves a west strip of 75 um and a south strip of 93.6 um, against 103 and 63 um at WAYS = 3, because the core grows
 taller with the fourth column. Ways 0, 1 and 2 hold the west, middle and east columns' two upper sites, way 3 the
 south row's middle and east sites, and the south-west site stays open for the check logic, as in the plan.
 

@@ -737,3 +737,39 @@ clk_apb keep their sinks and nearly their extent, and the clk_pkt root delay is 
 their figures and the skew between clk_core and clk_pkt (51.4 ps at WAYS = 3) move by the same few picoseconds. The
 clock pin slew depends on the leaves, which keep 24 pins within 35 um, so it stays near the released 37 ps at TT.
 
+The first tree built at WAYS = 4 (run r40) did not meet that budget. On the placement estimate, where the released
+tree read 266.3 to 324.9 ps at SS (58.7 ps of skew), it read 285.4 to 382.7 ps (97.3 ps). The latest sinks were the
+north-east channels, reached over 478 um of trunk wire for 385 um of Manhattan distance from the port: each trunk
+buffer sat at the centre of its children, and a group split at the median count could straddle two bank channels, so
+the path ran back and forth between levels. At WAYS = 4 each trunk buffer therefore sits at the centre of the
+diamond around the leaves below it, and trunk groups are cut at the widest gap in their middle third, as the leaves
+already are (CLOCK_TRUNK_CENTRE and CLOCK_TRUNK_GAPS in flow/config_w4.mk).
+
+.. list-table:: clk_core at SS on the placement estimate, trees alone (run r40)
+   :header-rows: 1
+
+   * - Tree
+     - Earliest sink, ps
+     - Latest sink, ps
+     - Skew, ps
+   * - Released rules
+     - 285.4
+     - 382.7
+     - 97.3
+   * - Trunk buffers at the centre of their leaves
+     - 295.9
+     - 374.5
+     - 78.6
+   * - Also cut at gaps
+     - 296.1
+     - 361.4
+     - 65.3
+   * - Gaps alone
+     - 281.3
+     - 368.3
+     - 87.0
+
+The released tree's placement estimate came out 10% above its routed insertion and 30% above its routed skew
+(324.9 against 292.6 ps, and 58.7 against 45.1 ps), so the chosen tree should reach about 325 ps and 50 ps after
+routing. The released block keeps its own rules, and its tree is unchanged.
+

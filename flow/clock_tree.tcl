@@ -25,6 +25,13 @@ set leaf_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
 set leaf_gate [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set root_buffer [$db findMaster BUFx24_ASAP7_75t_SL]
 set trunk_fanouts {4 4 8}
+
+# Each trunk buffer sits at the centre of its children, or, with
+# CLOCK_TRUNK_CENTRE set to leaves, at the centre of the diamond around the
+# leaves below it. The second keeps each branch on a short path from the top to
+# its farthest leaf where the sinks are unevenly spread (the four-way array).
+set trunk_centre [expr {[info exists ::env(CLOCK_TRUNK_CENTRE)] ? $::env(CLOCK_TRUNK_CENTRE) : "children"}]
+set trunk_gaps [expr {[info exists ::env(CLOCK_TRUNK_GAPS)] ? $::env(CLOCK_TRUNK_GAPS) : 0}]
 set trunk_buffers [lmap name {BUFx24 BUFx24 BUFx24 BUFx24} {$db findMaster ${name}_ASAP7_75t_SL}]
 
 # Until the global route, clock wires are estimated with M5's resistance
@@ -100,7 +107,7 @@ proc groups_of_count {items count} {
   if {$count <= 1 || [llength $items] <= 1} {
     return [list $items]
   }
-  lassign [bisect $items] first second
+  lassign [bisect $items $::trunk_gaps] first second
   set half [expr {$count / 2}]
   return [concat [groups_of_count $first $half] [groups_of_count $second $half]]
 }
@@ -108,7 +115,7 @@ proc groups_of_count {items count} {
 # A driver at the centre of its loads, on a new clock net
 # A net never takes its driver's name: OpenSTA's SPEF reader cannot find a net
 # named like an instance.
-proc drive_loads {inst output_pin name loads} {
+proc drive_loads {inst output_pin name loads {place {}}} {
   set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm $output_pin] connect $net
@@ -117,23 +124,34 @@ proc drive_loads {inst output_pin name loads} {
     $iterm disconnect
     $iterm connect $net
   }
-  lassign [centroid $loads] x y
+  lassign [expr {$place eq "" ? [centroid $loads] : $place}] x y
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   return [list $x $y]
 }
 
-proc add_driver {master name input_pin output_pin loads} {
+proc add_driver {master name input_pin output_pin loads {place {}}} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  return [list [$inst findITerm $input_pin] {*}[drive_loads $inst $output_pin $name $loads]]
+  return [list [$inst findITerm $input_pin] {*}[drive_loads $inst $output_pin $name $loads $place]]
+}
+
+# Centre of the smallest diamond around {iterm x y} items: no point in it is
+# farther, along the routing grid, from the farthest item.
+proc diamond_centre {items} {
+  set sums [lmap item $items {expr {[lindex $item 1] + [lindex $item 2]}}]
+  set differences [lmap item $items {expr {[lindex $item 1] - [lindex $item 2]}}]
+  set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
+  set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2.0}]
+  return [list [expr {($sum + $difference) / 2.0}] [expr {($sum - $difference) / 2.0}]]
 }
 
 # Trunk node: one buffer over a share of the leaves, with its own subtree
 proc add_trunk {name items level} {
-  global trunk_buffers trunk_fanouts
+  global trunk_buffers trunk_fanouts trunk_centre
   set buffer [lindex $trunk_buffers $level]
+  set place [expr {$trunk_centre eq "leaves" ? [diamond_centre $items] : {}}]
   if {$level == [llength $trunk_fanouts]} {
-    return [add_driver $buffer $name A Y $items]
+    return [add_driver $buffer $name A Y $items $place]
   }
   set children {}
   set index 0
@@ -142,7 +160,7 @@ proc add_trunk {name items level} {
     lappend children [add_trunk ${name}_$index $group [expr {$level + 1}]]
     incr index
   }
-  set driver [add_driver $buffer $name A Y $children]
+  set driver [add_driver $buffer $name A Y $children $place]
   if {$level < $::spaced_levels} {
     assign_ndr -ndr clock_trunk -net ${name}_net
   }

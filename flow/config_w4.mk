@@ -9,3 +9,12 @@ export VERILOG_DEFINES = -D GESSO_ABI_W4
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_w4.tcl
+
+# Clock tree
+# The four-way array puts a third of the clk_core sinks in tall bank channels
+# far from the port. Trunk buffers at the centre of the leaves below them, and
+# trunk groups cut at gaps between channels, took the latest clk_core sink at SS
+# from 382.7 to 361.4 ps and the skew from 97.3 to 65.3 ps on the placement
+# estimate (run r40).
+export CLOCK_TRUNK_CENTRE = leaves
+export CLOCK_TRUNK_GAPS = 1

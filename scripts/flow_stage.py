@@ -38,6 +38,8 @@ MOVED = {
     "CLOCK_STAGE_TCL": ["cts"],
     "CLOCK_TREE_TCL": ["cts"],
     "CLOCK_REPAIR_TCL": ["cts"],
+    "CLOCK_TRUNK_CENTRE": ["cts"],
+    "CLOCK_TRUNK_GAPS": ["cts"],
     "ROUTE_CORNERS_PY": ["repair"],
     "ROUTE_REPAIR_TCL": ["repair"],
     "ROUTE_ECO_TCL": ["repair"],

@@ -110,9 +110,9 @@ CI_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile 
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS='WAYS $(WAYS)' \
   SLVT_CELL_LEF=$(SLVT_CELL_LEF) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
-.PHONY: test test-model test-signoff ci-global-place ci-checks bench
+.PHONY: test test-model test-signoff ci-global-place ci-checks bench test-signoff-w4 ci-checks-w4
 
-test: test-model test-signoff ci-checks
+test: test-model test-signoff ci-checks test-signoff-w4 ci-checks-w4
 
 test-model:
 	python3 -m pytest -q tests/model
@@ -122,6 +122,18 @@ test-signoff:
 
 bench:
 	tb/run.sh
+
+# The derivative's design, bench and constraints: its flow in CI stops after the
+# floorplan, and the early check reads that database.
+CI_FLOW_W4_DIR = build/ci_flow_w4
+
+test-signoff-w4:
+	signoff run signoff/gesso_abi_w4.toml --only lock,design,bench --out build/signoff_ci_w4
+
+ci-checks-w4: $(SLVT_CELL_LEF)
+	$(MAKE) --no-print-directory floorplan LEVEL=gesso_abi_w4 FLOW_DIR=$(CI_FLOW_W4_DIR)
+	signoff run signoff/gesso_abi_w4.toml --early \
+	  $(abspath $(CI_FLOW_W4_DIR))/results/asap7/gesso_abi_w4/base/2_floorplan.odb
 
 ci-global-place: $(SLVT_CELL_LEF)
 	$(CI_ORFS) vars > /dev/null

@@ -406,3 +406,13 @@ rtl check of run r18).
      - 0 after 6 passes, one M3 corner patched; sign-off: no marker (databases as run r36)
      - 17,600.3 (sign-off); hold cells 3.97%
      - r36_signoff_from_empty.rst
+   * - r39
+     - detailed placement of gesso_abi_w4, both four-way site plans (commits 4764b78 to a6cb2c6)
+     - 4
+     - 91,987 synthesized; 96,607 placed (south-west open)
+     - -191.0 / -24,587 (south-west open); -247.2 / -90,946 (west-middle open)
+     -
+     - not routed
+     - not routed
+     - 16,276 at the floorplan
+     - r39_w4_site_plans.rst

@@ -2369,6 +2369,219 @@ module gesso_abi_tb;
     checkpoint("walk with an uncorrectable copy, released");
   endtask
 
+`ifdef GESSO_ABI_W4
+  // Way of slot j of the line in relocation_revisit: ways 1, 3 and 2 in turn
+  function automatic int line_way(int j);
+    case (((j % 3) + 3) % 3)
+      0: return 1;
+      1: return 3;
+      default: return 2;
+    endcase
+  endfunction
+
+  // A slot that no binding holds and that the case has not planned yet
+  function automatic bit slot_unused(int way, logic [8:0] index, logic [10:0] planned[$]);
+    logic [10:0] slot;
+    slot = {2'(way), index};
+    return !(slot inside {planned}) && model.slot_owner(way, index) < 0;
+  endfunction
+
+  // A host on the given slots whose slot in the remaining way is unused. Each solution starts from another random
+  // MAC, and its slot in the remaining way varies with it.
+  function automatic bit draw_host(int port, int vlan, logic [8:0] indices[WAYS], logic [WAYS-1:0] ways, int way,
+                                   logic [10:0] planned[$], output host_t host);
+    for (int i = 0; i < 32; i++) begin
+      host = solved_host(port, vlan, indices, ways);
+      if (slot_unused(way, slot_index(host, way), planned)) return 1;
+    end
+    return 0;
+  endfunction
+
+  // A walk that starts at the new key's way 0 slot A and draws A again at its 15th slot. Every host of a line
+  // holds its own slot and has A and its two neighbours' slots, so a walk that has entered the line through A can
+  // only go on along it, and its 15th host always has A. Each end of the line points back onto the line, where the
+  // likeliest walks stop at exactly 15 slots. The key's other slots belong to a host with an address in each of
+  // its ways, where a walk stops after four slots.
+  //
+  // No slot is free, so every install must fail. The holder of A also holds a spare slot with a one-second lease,
+  // which a TICK_DIV pulse lets lapse while the walk runs. A walk that took A again as its 16th slot would find the
+  // spare slot free and place the key. Only about one install in five starts at A and draws A before a slot further
+  // on, so we repeat the install.
+  task automatic relocation_revisit();
+    localparam int FIRST = -13;
+    localparam int LAST = 14;
+    localparam int INSTALLS = 24;
+    localparam int PORT = 22;
+    localparam int VLAN = 380;
+    // Above the gap to the write that restores TICK_DIV (82 core cycles) and below the count since the last pulse
+    // (351 or more), so that each pulse ticks exactly once
+    localparam logic [31:0] PULSE_DIV = 32'd150;
+    host_t key;
+    host_t holder;
+    host_t clique;
+    host_t line[LAST - FIRST + 1];
+    logic [8:0] slot[LAST - FIRST + 1];
+    logic [8:0] start;
+    logic [8:0] spare;
+    logic [8:0] indices[WAYS];
+    logic [10:0] planned[$];
+    host_t hosts[$];
+    logic [31:0] addresses[$];
+    logic [31:0] status;
+    int owner;
+    int polls;
+    int slack;
+    bit usable;
+
+    usable = 0;
+    for (int attempt = 0; attempt < 16 && !usable; attempt++) begin
+      usable = 1;
+      planned.delete();
+
+      // The new key and the host of its other slots
+      key = random_host(PORT, VLAN);
+      for (int w = 0; w < WAYS; w++) begin
+        indices[w] = slot_index(key, w);
+        usable = usable && slot_unused(w, indices[w], planned);
+        planned.push_back({2'(w), indices[w]});
+      end
+      start = indices[0];
+      usable = usable && draw_host(PORT, VLAN, indices, 4'b1110, 0, planned, clique);
+      planned.push_back({2'd0, slot_index(clique, 0)});
+
+      // Line, from slots 0 and 1 both ways
+      for (int j = 0; j <= 1; j++) begin
+        for (int i = 0; i < 32; i++) begin
+          slot[j - FIRST] = 9'(random32());
+          if (slot_unused(line_way(j), slot[j - FIRST], planned)) break;
+        end
+        usable = usable && slot_unused(line_way(j), slot[j - FIRST], planned);
+        planned.push_back({2'(line_way(j)), slot[j - FIRST]});
+      end
+      for (int j = 1; j < LAST && usable; j++) begin
+        indices[0] = start;
+        indices[line_way(j - 1)] = slot[j - 1 - FIRST];
+        indices[line_way(j)] = slot[j - FIRST];
+        usable = draw_host(PORT, VLAN, indices, 4'(1 | (1 << line_way(j - 1)) | (1 << line_way(j))), line_way(j + 1),
+                           planned, line[j - FIRST]);
+        slot[j + 1 - FIRST] = slot_index(line[j - FIRST], line_way(j + 1));
+        planned.push_back({2'(line_way(j + 1)), slot[j + 1 - FIRST]});
+      end
+      for (int j = 0; j > FIRST && usable; j--) begin
+        indices[0] = start;
+        indices[line_way(j)] = slot[j - FIRST];
+        indices[line_way(j + 1)] = slot[j + 1 - FIRST];
+        usable = draw_host(PORT, VLAN, indices, 4'(1 | (1 << line_way(j)) | (1 << line_way(j + 1))), line_way(j - 1),
+                           planned, line[j - FIRST]);
+        slot[j - 1 - FIRST] = slot_index(line[j - FIRST], line_way(j - 1));
+        planned.push_back({2'(line_way(j - 1)), slot[j - 1 - FIRST]});
+      end
+      if (!usable) continue;
+
+      // The ends point back to slots 6 and -2, in the ways of slots 15 and -14. Four slots belong to a key only
+      // if four parity bits of their indices agree, and along the line these repeat every three slots, so A and any
+      // three line slots of different ways belong to one.
+      indices[0] = start;
+      indices[line_way(LAST - 1)] = slot[LAST - 1 - FIRST];
+      indices[line_way(LAST)] = slot[LAST - FIRST];
+      indices[line_way(6)] = slot[6 - FIRST];
+      line[LAST - FIRST] = solved_host(PORT, VLAN, indices, 4'b1111);
+      indices[line_way(-2)] = slot[-2 - FIRST];
+      indices[line_way(FIRST)] = slot[0];
+      indices[line_way(FIRST + 1)] = slot[1];
+      line[0] = solved_host(PORT, VLAN, indices, 4'b1111);
+
+      // Holder of A, with slots 0 and 1 of the line and the spare slot
+      indices[line_way(0)] = slot[0 - FIRST];
+      indices[line_way(1)] = slot[1 - FIRST];
+      usable = draw_host(PORT, VLAN, indices, 4'(1 | (1 << line_way(0)) | (1 << line_way(1))), line_way(2), planned,
+                         holder);
+      spare = slot_index(holder, line_way(2));
+    end
+    checks++;
+    if (!usable) fail("walk back to its first slot, setup: no key set gives distinct free slots");
+
+    // The holder takes A first. The line follows by way, so that each host finds its lower ways held, and the
+    // spare slot comes last.
+    set_ctrl(0);
+    set_event_mask(16'h01fe & ~(16'h1 << EVENT_INSTALL) & ~(16'h1 << EVENT_LEARN_FAIL) & ~(16'h1 << EVENT_RETIRE));
+    hosts = {holder};
+    addresses = {relocation_address(21, 0, 1)};
+    for (int w = 1; w < WAYS; w++)
+      for (int j = FIRST; j <= LAST; j++)
+        if (line_way(j) == w) begin
+          hosts.push_back(line[j - FIRST]);
+          addresses.push_back(relocation_address(21, j - FIRST + 1, 1));
+        end
+    for (int a = 0; a < WAYS; a++) begin
+      hosts.push_back(clique);
+      addresses.push_back(relocation_address(21, 40, a));
+    end
+    foreach (hosts[i]) bind_address(hosts[i], addresses[i]);
+    bind_address(holder, relocation_address(21, 0, 2), 32'd1);
+    settle(0);
+    checks++;
+    for (int j = FIRST; j <= LAST; j++) begin
+      owner = model.slot_owner(line_way(j), slot[j - FIRST]);
+      if (owner < 0 || model.entries[owner].mac != line[j - FIRST].mac)
+        fail($sformatf("walk back to its first slot, setup: line slot %0d is not its host's", j));
+    end
+    owner = model.slot_owner(0, start);
+    if (owner < 0 || model.entries[owner].mac != holder.mac) fail("walk back to its first slot, setup: A is not held");
+    owner = model.slot_owner(line_way(2), spare);
+    if (owner < 0 || model.entries[owner].mac != holder.mac)
+      fail("walk back to its first slot, setup: the spare slot is not held");
+    for (int w = 1; w < WAYS; w++)
+      if (model.slot_owner(w, slot_index(key, w)) < 0)
+        fail($sformatf("walk back to its first slot, setup: way %0d of the new key is free", w));
+
+    // Installs of the new key, each with a lease clock pulse soon after the command
+    reg_write(REG_TBL_MAC_LO, key.mac[31:0]);
+    reg_write(REG_TBL_MAC_HI, {16'h0, key.mac[47:32]});
+    reg_write(REG_TBL_KEY, {11'h0, 5'(PORT), 4'h0, 12'(VLAN)});
+    reg_write(REG_TBL_LEASE, 32'd86400);
+    reg_write(REG_TBL_ADDR0, relocation_address(21, 41, 1));
+    for (int i = 1; i < 4; i++) reg_write(REG_TBL_ADDR0 + 12'(4 * i), 32'h0);
+    for (int install = 0; install < INSTALLS; install++) begin
+      reg_write(REG_TBL_CMD, {30'h0, 2'(TABLE_INSTALL)});
+      reg_write(REG_TICK_DIV, PULSE_DIV);
+      reg_write(REG_TICK_DIV, 32'(DEFAULT_TICK - 1));
+      model.second_pulse(core_cycles);
+
+      // The spare binding's renewal waits in the learn queue until the walk ends. It is expired, so the model
+      // takes the renewal as an install over it and widens the slack of BINDINGS, which stays exact with aging off.
+      slack = model.bindings_slack;
+      if (install < INSTALLS - 1) bind_address(holder, relocation_address(21, 0, 2), 32'd1);
+      polls = 0;
+      do begin
+        reg_read(REG_TBL_CMD, status);
+        polls++;
+      end while (status[31] && polls < 200);
+      checks++;
+      if (status[31] || !status[29] || status[30])
+        fail($sformatf("walk back to its first slot, install %0d: TBL_CMD reads 0x%08h, expected fail set, hit clear",
+                       install, status));
+      model.count(COUNT_LEARN_FAIL);
+      drain();
+      model.bindings_slack = slack;
+    end
+    expect_seconds("walk back to its first slot, lease clock pulses");
+
+    // Lookups after the installs
+    foreach (hosts[i]) expect_bound(hosts[i], addresses[i]);
+    void'(send(abi_frames::ipv4_frame(holder.port, holder.vlan, holder.mac, relocation_address(21, 0, 2),
+                                      32'h0a63_0001), REASON_ADDRESS_MISMATCH));
+    void'(send(abi_frames::ipv4_frame(key.port, key.vlan, key.mac, relocation_address(21, 41, 1), 32'h0a63_0001),
+               REASON_NO_BINDING));
+    checkpoint("walk back to its first slot");
+    hosts.push_back(holder);
+    addresses.push_back(relocation_address(21, 0, 2));
+    release_all(hosts, addresses);
+    set_event_mask(16'h01fe & ~(16'h1 << EVENT_INSTALL));
+    set_ctrl(CTRL_AGING | CTRL_SCRUB);
+  endtask
+`endif
+
   task automatic relocation_cases();
     host_t hosts[$];
     logic [31:0] addresses[$];
@@ -2380,6 +2593,9 @@ module gesso_abi_tb;
     relocation_dead_end();
     relocation_with_requests();
     relocation_copy_error();
+`ifdef GESSO_ABI_W4
+    relocation_revisit();
+`endif
   endtask
 
   // Rate limiter

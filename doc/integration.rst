@@ -3,10 +3,11 @@ Integration notes
 
 Gesso-ABI is delivered to the switch's top level as one hard block, ``gesso_abi``, of 202.61 x 324.176 um in ASAP7. It
 has 1,230 signal pins on its west and south edges, two supply pins on M9, and uses M1 to M7 for its own routing. These
-notes give what the integrating team needs beyond the interface document. Every figure below was measured on the
-final layout of run r33 (commit 72d0641). Runs r35 and r36 have the same layout with one 54 nm M3 patch added after
-routing. Run r36 built it with ``make signoff`` from an empty build folder on a clean checkout, and its databases are
-byte for byte those of run r35. The hand-off views were written and checked on run r35's final database.
+notes give what the integrating team needs beyond the interface document. They describe release 1.1, the layout that
+run r38 built with ``make signoff`` from an empty build folder on a clean checkout of the release commit (e8497e2).
+Its databases are byte for byte those of runs r35 to r37, which add one 54 nm M3 patch after routing to the layout of
+run r33 (commit 72d0641), so figures measured on run r33 hold for it. The hand-off views were written and checked on
+run r38's final database with ``make handoff`` and ``make handoff-check``.
 
 Pins
 ----
@@ -62,7 +63,7 @@ registers in front of the table and event-queue macros, and both edges at the fo
 clk_pkt has no falling-edge sinks. The figures carry the 5% late derate of the constraints. The tree cells are SLVT,
 apart from four BUFx2 delay buffers at the clk_pkt pin that bring its mean arrival up to clk_core's.
 
-.. list-table:: Insertion delay in ps, func mode (run r33)
+.. list-table:: Insertion delay in ps, func mode (run r38, the same as run r33)
    :header-rows: 1
 
    * - Clock
@@ -444,7 +445,9 @@ The timing models are written from copies of the constraints without set_driving
 count into every arc, and without set_load, which it would add to every load of its output tables. The insertion table
 is measured from the same copies, so it starts at an ideal edge on the pin. Shift models are made as well, because the
 parent must time its scan connections at 100 MHz with every clock gate open. They leave scan_en free, as above, and
-the check requires an arc at every scan port in them (32 of 32 on runs r33 and r35).
+the check requires an arc at every scan port in them (32 of 32 on runs r33, r35 and r38). The shift models of run
+r38 hold the same arcs as run r35's, listed in another order at rst_pkt_n, where the tool's order of the two clocks'
+arcs is not fixed.
 
 The models hold nominal delays. write_timing_model applies neither the derates nor the clock uncertainty of the
 constraints, so the parent applies its own to the block's arcs. Each output has only one clock-to-output arc, the late
@@ -455,13 +458,14 @@ paths, or time them flat with the netlist and the SPEF.
 The check compares, at SS and FF, the func model with the block's own timing of the same ports, read from the database
 and the flow's extraction with the clock uncertainty and the derates set to zero. It compares setup and hold of
 hdr_data[512] (a west-edge register of clk_pkt) and of apb_paddr[2] (the worst of several clk_apb registers), and the
-clock-to-output delay of verdict_data[3] at 5 fF plus the model pin's own capacitance. On runs r33 and r35 the setup and hold
-arcs agree to 0.01 ps and the clock-to-output arcs to 0.5 ps, under the tolerance of 2 ps.
+clock-to-output delay of verdict_data[3] at 5 fF plus the model pin's own capacitance. On runs r33, r35 and r38 the setup
+and hold arcs agree to 0.01 ps and the clock-to-output arcs to 0.53 ps, under the tolerance of 2 ps.
 
 Sign-off status
 ---------------
 
-The block is signed off: run r36 gives SIGNOFF PASS with 28 checks passing, and our own checks pass. Setup and hold
+The block is signed off: run r38, the build of release 1.1 from an empty folder, gives SIGNOFF PASS with 28 checks
+passing, and our own checks pass, as runs r36 and r37 did on the same databases. Setup and hold
 meet their limits in both modes at every corner, with 2.1 ps of setup slack at SS and 5.8 ps of hold slack at FF, and
 slew, clock slew, insertion, skew and IR drop meet theirs. The DRC deck checks 139 of the die's 693 windows, so a full
 DRC at the top can find more. Whole-die probes of the two classes that the sign-off has found before (V1 and M3 corner

@@ -406,6 +406,17 @@ rtl check of run r18).
      - 0 after 6 passes, one M3 corner patched; sign-off: no marker (databases as run r36)
      - 17,600.3 (sign-off); hold cells 3.97%
      - r36_signoff_from_empty.rst
+   * - r38
+     - ``make signoff`` from an empty build folder on a clean checkout of the release 1.1 commit e8497e2, then
+       ``signoff run --release`` and the hand-off views
+     - 3
+     - 85,825 synthesized
+     - +2.1 / 0 (sign-off, SS)
+     - +5.8 (sign-off, every corner and mode)
+     - 0
+     - 0 after 6 passes (21.2 min, 20.8 GB), one M3 corner patched; sign-off: no marker (databases as run r36)
+     - 17,600.3 (sign-off); hold cells 3.97%
+     - r38_release_1_1.rst
    * - r39
      - detailed placement of gesso_abi_w4, both four-way site plans (commits 4764b78 to a6cb2c6)
      - 4

@@ -45,7 +45,9 @@ ORFS_OVERRIDES = DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) S
 ifdef VERILOG_FILES
 ORFS_OVERRIDES += VERILOG_FILES='$(VERILOG_FILES)'
 endif
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(ORFS_OVERRIDES)
+# ORFS's stage targets do not depend on each other, so its make never runs jobs
+# side by side, even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(ORFS_OVERRIDES)
 STAGE = python3 scripts/flow_stage.py --vars $(OBJECTS)/vars.sh --stamps $(STAMPS)
 OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 
@@ -105,7 +107,7 @@ clean-flow:
 CI_FLOW_DIR = build/ci_flow
 CI_RESULTS = $(abspath $(CI_FLOW_DIR))/results/asap7/gesso_abi/base
 CI_OBJECTS = $(abspath $(CI_FLOW_DIR))/objects/asap7/gesso_abi/base
-CI_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+CI_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(CI_FLOW_DIR)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS='WAYS $(WAYS)' \
   SLVT_CELL_LEF=$(SLVT_CELL_LEF) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0

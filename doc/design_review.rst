@@ -285,3 +285,106 @@ SS and from 0.02 to 0.20 mW at TT, under 1% of the block's power, and the SLVT s
 against 35%. No port is timed on a falling edge, so a parent tree balances the rising-edge rows of the insertion
 table. The 25 ps scan-input margin covers run r25's 19.7 ps between the repaired and the signed-off slack of
 scan_in[14], and costs two to three hold cells a chain.
+
+Review of the four-way derivative
+---------------------------------
+
+The plan for ``gesso_abi_w4`` was reviewed twice. Before any design work, the plan's derivative section was read
+against the requirements and the released block's floorplan, clock and grid scripts (D1 to D4). After the first clock
+tree of the derivative (run r40), its floorplan, clock and grid plan as built were read against the requirements and
+broken with concrete cases, by arithmetic and by queries on the placed and clock-tree databases, with a global route
+of the clock-tree database made for the purpose (W1 to W4). Figures from that global route are estimates before
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - With the south-west bank site open, the check logic sits about 201 um from the north-east channel, against
+       about 157 um at WAYS = 3, on the two array-wide paths that had about 2 ps of slack.
+     - high
+     - Both site plans were placed and timed at SS. With the west-middle site open every array-wide class was worse
+       (write data -247.2 against -191.0 ps, TNS -90.9 against -24.6 ns), so the south-west site stays open.
+       Neither plan keeps the paths within the released reach at placement; after the clock tree and its repair the
+       write, injection and decode classes read -1.8 to +72.4 ps on the placement estimate.
+     - Runs r39 and r40 (scripts/report_array_paths.tcl); the sign-off timing of run r41
+   * - D2
+     - The register files at 0.30 of the core width: at WAYS = 4 file 0 lies under one VDD and one VSS strap.
+     - high
+     - The pair moves east from that position to the first one with two straps of each net wholly over each file's
+       supply bars (5.092 um at WAYS = 4, none at WAYS = 3). The floorplan check counts the straps over each file.
+     - The floorplan check, which failed on run r39's placement with the pair at 0.30 of the core width, and its
+       damaged case in CI
+   * - D3
+     - Macro power taken from Liberty alone; the sign-off adds the specification's 3 mW and 1 mW (about 110 mW of
+       macros at WAYS = 4), and the placed analysis reads low.
+     - medium
+     - scripts/grid_drop.tcl gives the macros the sign-off's power, and its reading is scaled by the released block's
+       ratio of sign-off to placed drop (1.64). The derivative's placement reads 1.02% and 0.96%, about 1.67% and
+       1.57% at sign-off.
+     - Run r39; the sign-off IR of run r41
+   * - D4
+     - The released outline goal (65,600 to 65,700 um2) would bind the larger derivative.
+     - low
+     - The derivative's configuration carries its own goal, 78,550 to 78,650 um2, around its fixed die of 78,582 um2.
+     - The goals check of run r41
+   * - W1
+     - The first tree at WAYS = 4, with the released trunk rules, put the latest clk_core sink at 406.2 ps on the
+       placement estimate (falling edge of a north-east channel register) against 341.2 ps for the released tree,
+       with 107.9 ps of skew. Its path ran 478.9 um against 366.8 um at WAYS = 3, and two trunk nets reached a child
+       133.5 and 141.2 um away. Scaled by the released tree's ratios, that is 348 to 358 ps and 76 to 89 ps.
+     - high
+     - Trunk buffers at the centre of the diamond around their leaves, and trunk groups cut at gaps, at WAYS = 4
+       only. On a global route of the new tree's database the latest sink reads 360.1 ps with 60.4 ps of skew, and
+       60.4 ps (SS) and 64.8 ps (FF) between clk_core and clk_pkt.
+     - Run r40; checks/clock_measure.tcl on run r41
+   * - W2
+     - The derivative's clock budget divided a falling-edge sign-off figure by a rising-edge placement figure and
+       kept an early estimate of 310 ps. The active-edge latest sink is the falling edge of the event queue's
+       write-data registers: 388.5 ps placed, 360.1 ps on a global route, so about 335 ps at sign-off, 15 ps under
+       the target rather than 25.
+     - medium
+     - The specification now states the same-edge estimate and the skew between the two clocks. The last-level
+       fanout (7 to 24 leaves after the gap cuts) is left as it is, since the estimate is inside the target.
+     - checks/clock_measure.tcl on run r41, at SS, TT and FF in both modes
+   * - W3
+     - The specification aims at 1.5% of static drop, because a parent's drop adds to the block's. The derivative's
+       placed 1.02% and 0.96% scale to about 1.67% and 1.57%, over that aim. Moving the register-file pair one strap
+       pitch west read 0.93% and 0.93% (about 1.53%).
+     - medium
+     - None for now. The limit is the specification's 2%, and the released block signed off at 1.67% and 1.47%, also
+       over the aim. A local strengthening of the grid over the register files would serve both levels and is listed
+       as open.
+     - The sign-off IR of run r41
+   * - W4
+     - Two figures in the specification were wrong: 8 leaves per last-level buffer (about 14.5 at WAYS = 4 and 13.5
+       at WAYS = 3), and trunk nets up to 100 um (115 um at WAYS = 3, up to 176 um on the new tree).
+     - low
+     - Both corrected.
+     - Specification, Clock-tree budget at WAYS = 4
+
+The other cases worked showed no fault:
+
+- Hold at FF on the 2,208 address, data, enable and write pins of the 16 table macros: worst slack 388.8 ps on the new
+  tree (377.0 ps on the first, 384.4 ps on the released final layout). The negative-edge registers give half a cycle,
+  so a site would need more than 377 ps of skew to fail.
+- Half-cycle setup into the macro pins at SS: 63.3 ps on the new tree, against 67.3 ps at the same stage at WAYS = 3.
+- Congestion in the bank channels: cell utilization 26 to 43% per channel (25 to 44% at WAYS = 3), 5.4 to 8.0 pins
+  per um2, at most 209 of 388 M3 tracks and 219 of 291 M5 tracks used across a channel, and no overflow on any layer
+  of the global route.
+- Scan chains: 25,909 scan flops in 14 clk_core chains of 1,753, one clk_pkt chain of 1,116 and one clk_apb chain of
+  251, every chain starting and ending on a rising-edge flop, falling-edge pieces of at most 781 flops, and 91.3% of
+  neighbours on one leaf (91.6% at WAYS = 3). Shift takes 8% longer than with balanced chains.
+- Outline: 52.10% at the floorplan, west edge 1.6000 times the north edge, channels of exactly 14.000 um, the densest
+  10 um tile at 74% at both levels.
+
+One class was not shown to fail but is to be watched: on the same global route, before the repair that follows it,
+the worst path is beat_valid (clk_pkt) into the enable pins of the 60 copies of the option walker's clock gate, spread
+over 105 um of the west strip (-77.7 ps, against -48.0 ps for the worst path at WAYS = 3 at the same stage). Run r41
+shows whether the repair after the global route closes it.

@@ -728,8 +728,8 @@ The trees are built by the same script, so only the distances and the sink count
      - 188 x 318 um
      - 207 x 347 um
 
-The depth stays at six cells, with 128 last-level buffers, each now driving about 8 leaves instead of 7.4. At
-WAYS = 3 the latest clk_core sink arrived at 292.6 ps at SS and the skew was 45.1 ps (run r36). The root wire grows
+The depth stays at six cells, with 128 last-level buffers, each now driving about 14.5 leaves instead of 13.5 (1,852
+leaves against 1,732). At WAYS = 3 the latest clk_core sink arrived at 292.6 ps at SS and the skew was 45.1 ps (run r36). The root wire grows
 by 25 um and the trunk's longest branch by about 45 um, at about 20 ps per 100 um on M6 and M7 with double spacing,
 which adds about 14 ps, and the larger fanout at the last level about 3 ps. The budget is therefore about 310 ps at
 SS for clk_core, 40 ps under the 350 ps target, and the skew about 55 ps inside clk_core, against 80 ps. clk_pkt and
@@ -769,7 +769,11 @@ already are (CLOCK_TRUNK_CENTRE and CLOCK_TRUNK_GAPS in flow/config_w4.mk).
      - 368.3
      - 87.0
 
-The released tree's placement estimate came out 10% above its routed insertion and 30% above its routed skew
-(324.9 against 292.6 ps, and 58.7 against 45.1 ps), so the chosen tree should reach about 325 ps and 50 ps after
-routing. The released block keeps its own rules, and its tree is unchanged.
+The gap cuts leave the last-level buffers 7 to 24 leaves each, and the trunk nets run up to 176 um, longer than the
+100 um of the released tree. The insertion that the clock measurement reads is that of each sink's active edge, and
+on this tree the latest is the falling edge of the event queue's write-data registers (SDFL, in the south strip):
+388.5 ps on the placement estimate and 360.1 ps on a global route of the tree's database, where the released tree
+read 316.7 ps against its final 292.6 ps. So we expect about 335 ps at SS after routing, 15 ps under the target,
+about 60 ps of skew inside clk_core and about 65 ps between clk_core and clk_pkt (design review, W1 and W2). The
+released block keeps its own rules, and its tree is unchanged.
 

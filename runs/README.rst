@@ -6,6 +6,11 @@ Each run that decided something has a record beside this table. Slack is at the 
 SRAM Liberty (derated 10%) and are estimates where a macro path is involved. The layout pictures are drawn from each
 run's placed database by scripts/dump_layout.tcl and scripts/layout_picture.py.
 
+Continuous integration with both levels (``.ci/run``, ``make -j3 --output-sync=target test NUM_CORES=8``) passed in
+1,261 s on commit aa085cd, run on a clean checkout with an empty HOME at low priority beside flow runs. Its first
+try, on commit 173df44, failed within 4 minutes, because the jobserver of make -j3 let ORFS run its stage targets side
+by side (1_synth.odb missing at the floorplan); the flow's make now runs them one at a time.
+
 The RTL was frozen at commit 79ce41f, the RTL of runs r08 to r18. A later RTL change is recorded here with the report,
 review finding or failing test that called for it: run r21 (the option walker's constant register bits, from the
 rtl check of run r18).

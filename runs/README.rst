@@ -432,3 +432,23 @@ rtl check of run r18).
      - not routed
      - 16,276 at the floorplan
      - r39_w4_site_plans.rst
+   * - r40
+     - clock tree of gesso_abi_w4 (commit 2f0614f), build/flow_w4
+     - 4
+     - 96,948 placed
+     - +0.05 / 0 after the tree's repair (placement estimate)
+     - +10.0 after the tree's repair (placement estimate)
+     - not routed
+     - not routed
+     - 18,624.7; hold cells 3.02%
+     - r40_w4_clock_trees.rst
+   * - r42
+     - gesso_abi rebuilt through the clock tree on commit 1dcd7b9, compared with run r38
+     - 3
+     - 85,825 synthesized
+     - as run r38 (databases equal)
+     -
+     -
+     -
+     - as run r38
+     - r42_released_rebuild.rst

@@ -435,7 +435,7 @@ rtl check of run r18).
    * - r40
      - clock tree of gesso_abi_w4 (commit 2f0614f), build/flow_w4
      - 4
-     - 96,948 placed
+     - 96,552 placed
      - +0.05 / 0 after the tree's repair (placement estimate)
      - +10.0 after the tree's repair (placement estimate)
      - not routed

@@ -18,3 +18,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_w4.tcl
 # estimate (run r40).
 export CLOCK_TRUNK_CENTRE = leaves
 export CLOCK_TRUNK_GAPS = 1
+
+# Global route
+# Fanout cap and setup margin of the repair after global routing (run r41).
+export GRT_MAX_FANOUT = 32
+export GRT_SETUP_MARGIN = 15

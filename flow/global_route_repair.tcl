@@ -8,6 +8,13 @@
 # at 26.9 fF and 371 ps, 1.47 times as slow. A margin of 30% leaves such a net
 # at most 329 ps after routing, which the repair there brings under 0.32 ns by
 # giving its driver SLVT (371 to 323 ps in run r31).
+#
+# A level may also cap the fanout here (GRT_MAX_FANOUT). At WAYS = 4 the enable
+# net of the option walker's 60 clock-gate copies (66 pins) was estimated under
+# the margin and came out of detailed routing at 395 ps (run r41).
+if {[info exists ::env(GRT_MAX_FANOUT)]} {
+  set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
+}
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 10 -verbose
 global_route -start_incremental
@@ -15,8 +22,12 @@ detailed_placement
 global_route -end_incremental
 
 # Setup
+# A level whose routed nets come out slower than this estimate keeps a margin
+# here (GRT_SETUP_MARGIN, ps): at WAYS = 4 setup went from -17.0 ps here to
+# -60.9 ps after detailed routing, against -20.7 and -33.4 ps at WAYS = 3 (run r41).
+set setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 0}]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Hold
 # In run r18 the repair here kept 10 ps of margin, and after detailed routing

@@ -40,6 +40,8 @@ MOVED = {
     "CLOCK_REPAIR_TCL": ["cts"],
     "CLOCK_TRUNK_CENTRE": ["cts"],
     "CLOCK_TRUNK_GAPS": ["cts"],
+    "GRT_MAX_FANOUT": ["grt"],
+    "GRT_SETUP_MARGIN": ["grt"],
     "ROUTE_CORNERS_PY": ["repair"],
     "ROUTE_REPAIR_TCL": ["repair"],
     "ROUTE_ECO_TCL": ["repair"],

@@ -442,6 +442,16 @@ rtl check of run r18).
      - not routed
      - 18,624.7; hold cells 3.02%
      - r40_w4_clock_trees.rst
+   * - r41
+     - ``make signoff LEVEL=gesso_abi_w4`` from an empty build folder on a clean checkout of commit ce752c5
+     - 4
+     - 91,987 synthesized; 110,798 placed
+     - -18.8 / -69.9 (sign-off, SS)
+     - +0.3 (sign-off, FF)
+     - 0
+     - 0 after 6 passes (21.8 min, 21.3 GB); sign-off drc passes; slew 395 ps on one net
+     - 18,960.5 (sign-off); hold cells 4.33%
+     - r41_w4_first_signoff.rst
    * - r42
      - gesso_abi rebuilt through the clock tree on commit 1dcd7b9, compared with run r38
      - 3

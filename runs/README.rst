@@ -462,3 +462,13 @@ rtl check of run r18).
      -
      - as run r38
      - r42_released_rebuild.rst
+   * - r43
+     - gesso_abi_w4 from run r40's clock tree with the global-route fanout cap and setup margin (commit e524cee)
+     - 4
+     - 91,987 synthesized
+     - -7.8 / -90.7 (global route, flow's view)
+     - +9.7 (global route)
+     - 0
+     - 0 after 6 passes; repair after routing not finished
+     -
+     - r43_w4_grt_margins.rst

@@ -78,6 +78,14 @@ set core_routed [mean_clock_arrival clk_core slow]
 set pkt_routed [mean_clock_arrival clk_pkt slow]
 estimate_parasitics -placement
 set target [expr {$core_routed - $pkt_routed + $pkt_placed}]
+
+# A level can move the target by CLOCK_PKT_OFFSET (ps). The global route
+# still reads clk_core's long trunks later than extraction does after
+# detailed routing, and at four ways that left clk_pkt 46 ps behind clk_core's
+# mean at sign-off (run r41).
+if {[info exists ::env(CLOCK_PKT_OFFSET)]} {
+  set target [expr {$target + $::env(CLOCK_PKT_OFFSET)}]
+}
 puts [format "Clock tree: mean arrival at SS, placed and routed: clk_core %.1f and %.1f ps, clk_pkt %.1f and %.1f ps" \
   $core_placed $core_routed $pkt_placed $pkt_routed]
 delay_root clk_pkt $target

@@ -19,7 +19,16 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_w4.tcl
 export CLOCK_TRUNK_CENTRE = leaves
 export CLOCK_TRUNK_GAPS = 1
 
+# clk_pkt's root delay aims 40 ps below its prediction. In run r41 clk_pkt's
+# sinks came 325 to 340 ps late at SS, after clk_core's 256 to 321, and the
+# pair's skew was 83 ps. Forty picoseconds less puts them in the middle of the
+# 74 ps window in which both edges keep the pair within 80 ps.
+export CLOCK_PKT_OFFSET = -40
+
 # Global route
 # Fanout cap and setup margin of the repair after global routing (run r41).
-export GRT_MAX_FANOUT = 32
+# With a cap of 32 the repair split 859 nets with BUFx2 drivers of 32 loads,
+# and 21 of them, all scan-enable nets in bank channels, came out of detailed
+# routing at up to 367 ps against 320 ps (run r43). Sixteen loads halve that.
+export GRT_MAX_FANOUT = 16
 export GRT_SETUP_MARGIN = 15

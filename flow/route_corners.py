@@ -236,6 +236,23 @@ def patch(item, apply=True):
                 upper.append((net, rect, side))
     lower_nets = {entry[0].getName() for entry in lower}
     upper_nets = {entry[0].getName() for entry in upper}
+
+    # Where a net shows an end on both sides, or both nets on one side, the
+    # ends that lie inside their own net's metal are dropped first. In run r43
+    # each of three such items was a via landing inside a wire that runs on
+    # past the other net's end, with no corner in the merged layout.
+    if len(lower_nets) != 1 or len(upper_nets) != 1 or lower_nets == upper_nets:
+        def open_end(entry, y, step):
+            net, rect, side = entry
+            corner = x1 if side == 1 else x2
+            own = shapes[net.getName()]
+            return not (covered(own, corner - side, y + step) or covered(own, corner + side, y - step))
+        lower = [entry for entry in lower if open_end(entry, y1, 1)]
+        upper = [entry for entry in upper if open_end(entry, y2, -1)]
+        if not lower or not upper:
+            return "inside", None
+        lower_nets = {entry[0].getName() for entry in lower}
+        upper_nets = {entry[0].getName() for entry in upper}
     if len(lower_nets) != 1 or len(upper_nets) != 1 or lower_nets == upper_nets:
         return None, f"line ends of {sorted(lower_nets)} below and {sorted(upper_nets)} above"
 

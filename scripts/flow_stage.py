@@ -40,6 +40,7 @@ MOVED = {
     "CLOCK_REPAIR_TCL": ["cts"],
     "CLOCK_TRUNK_CENTRE": ["cts"],
     "CLOCK_TRUNK_GAPS": ["cts"],
+    "CLOCK_PKT_OFFSET": ["cts"],
     "GRT_MAX_FANOUT": ["grt"],
     "GRT_SETUP_MARGIN": ["grt"],
     "ROUTE_CORNERS_PY": ["repair"],

@@ -466,9 +466,9 @@ rtl check of run r18).
      - gesso_abi_w4 from run r40's clock tree with the global-route fanout cap and setup margin (commit e524cee)
      - 4
      - 91,987 synthesized
-     - -7.8 / -90.7 (global route, flow's view)
-     - +9.7 (global route)
+     - +2.1 / 0 (sign-off, SS); -7.8 / -90.7 at the global route
+     - +0.3 (sign-off, FF)
      - 0
-     - 0 after 6 passes; repair after routing not finished
+     - 0 after 6 passes; slew 327.6 ps on 14 pins of one net (sign-off)
      -
      - r43_w4_grt_margins.rst

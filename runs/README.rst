@@ -472,3 +472,13 @@ rtl check of run r18).
      - 0 after 6 passes; slew 327.6 ps on 14 pins of one net (sign-off)
      -
      - r43_w4_grt_margins.rst
+   * - r45
+     - gesso_abi rebuilt from the clock tree to GDS on commit e2dd6d6, compared with run r38
+     - 3
+     - as run r38
+     - as run r38 (databases equal)
+     - as run r38
+     - as run r38
+     - as run r38
+     - as run r38
+     - r45_released_rebuild_route_stages.rst

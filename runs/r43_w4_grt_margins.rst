@@ -62,8 +62,9 @@ routing (396 pins before the repair, up to 367 ps) were such drivers on scan-ena
 drivers' SLVT swap left 14 pins at 327.6 ps. The next run caps fanout at 16.
 
 The flow's view also showed hold at -1.1 ps at FF on the first flop of scan chain 12 (scan_in[12], through five hold
-buffers, to a flop whose clock arrives 44 ps after the clock's mean). Sign-off, with the shift constraints, passes
-hold with 0.3 ps. A trial of threshold-voltage swaps on such hold paths after routing crashed OpenROAD twice in
+buffers, to a flop whose clock arrives 44 ps after the clock's mean). That path is timed in the flow's constraints
+with a minimum input delay of -25 ps, a margin that the shift constraints do not have, so it holds +23.9 ps as
+sign-off times it. A trial of threshold-voltage swaps on such hold paths after routing crashed OpenROAD twice in
 get_property on a path found by find_timing_paths (signal 11 in PathExpanded::expand) and was dropped. The hold
 repair after the global route again ended on its buffer bound, adding one buffer a pass at 9.741 ps on
 check_learn.engine.command[155]/SI from about pass 190 onward, so endpoints between 9.7 and 15 ps were left as they

@@ -317,7 +317,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 # every clock.
 $(HANDOFF_DIR)/$(LEVEL).insertion.txt: $(HANDOFF_DIR)/$(LEVEL).spef $(HANDOFF_MODEL_SDC)
 	-CLOCK_TOP=$(LEVEL) CLOCK_ODB=$(HANDOFF_RESULTS)/6_final.odb CLOCK_SPEF=$(HANDOFF_DIR)/$(LEVEL).spef \
-	  CLOCK_SDC_DIR=$(HANDOFF_WORK)/model CLOCK_CORNERS='$(HANDOFF_CORNERS)' CLOCK_MODES='$(HANDOFF_MODES)' \
+	  CLOCK_SDC_DIR=$(HANDOFF_WORK)/model CLOCK_SDC_NAME=$(LEVEL) CLOCK_CORNERS='$(HANDOFF_CORNERS)' CLOCK_MODES='$(HANDOFF_MODES)' \
 	  CLOCK_TABLE=$@ $(HANDOFF_OPENROAD) checks/clock_measure.tcl > $(HANDOFF_WORK)/insertion.log 2>&1
 	@grep -q '^CHECK clock_measure' $(HANDOFF_WORK)/insertion.log && test -f $@ || \
 	  { tail -5 $(HANDOFF_WORK)/insertion.log; echo "no insertion table"; exit 1; }

@@ -139,7 +139,9 @@ proc set_max_transition {args} {
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
 
-set sdc $::env(CLOCK_SDC_DIR)/gesso_abi.$mode.sdc
+# The hand-off copies of the constraints carry the level's name.
+set sdc_name [expr {[info exists ::env(CLOCK_SDC_NAME)] ? $::env(CLOCK_SDC_NAME) : "gesso_abi"}]
+set sdc $::env(CLOCK_SDC_DIR)/$sdc_name.$mode.sdc
 if {![file isfile $sdc]} {
   stop "no constraints $sdc"
 }

@@ -368,6 +368,15 @@ detailed routing.
      - low
      - Both corrected.
      - Specification, Clock-tree budget at WAYS = 4
+   * - W5
+     - The clk_pkt root delay matches the two clocks' means on the global route. At WAYS = 4 extraction after
+       detailed routing reads clk_core about 22 ps earlier than that estimate and clk_pkt as estimated, so clk_pkt
+       came 46 ps after clk_core's mean, and the pair's skew was 83.4 ps (rising) and 91.2 ps (falling) at SS.
+     - high
+     - The derivative aims clk_pkt's root delay 40 ps under the prediction (CLOCK_PKT_OFFSET). With three delay
+       buffers in place of six, the pair's skew is 73.6 ps at SS but 86.6 ps at TT and 95.3 ps at FF, where
+       clk_pkt's falling edge now starts under clk_core's. Open: the next attempt aims 15 ps under the prediction.
+     - checks/clock_measure.tcl on runs r41 and r44
 
 The other cases worked showed no fault:
 

@@ -3,8 +3,9 @@ Integration notes
 
 Gesso-ABI is delivered to the switch's top level as one hard block, ``gesso_abi``, of 202.61 x 324.176 um in ASAP7. It
 has 1,230 signal pins on its west and south edges, two supply pins on M9, and uses M1 to M7 for its own routing. These
-notes give what the integrating team needs beyond the interface document. They describe release 1.1, the layout that
-run r38 built with ``make signoff`` from an empty build folder on a clean checkout of the release commit (e8497e2).
+notes give what the integrating team needs beyond the interface document. They describe the layout of releases 1.1
+and 1.2, which run r38 built with ``make signoff`` from an empty build folder on a clean checkout of the release 1.1
+commit (e8497e2), and which run r45 rebuilt to the same databases on the derivative's later scripts.
 Its databases are byte for byte those of runs r35 to r37, which add one 54 nm M3 patch after routing to the layout of
 run r33 (commit 72d0641), so figures measured on run r33 hold for it. The hand-off views were written and checked on
 run r38's final database with ``make handoff`` and ``make handoff-check``.
@@ -472,3 +473,71 @@ DRC at the top can find more. Whole-die probes of the two classes that the sign-
 spacing) find none. These items touch the integration:
 
 - The timing models carry only the late clock-to-output delay (see Hand-off views).
+
+Four-way derivative
+-------------------
+
+``gesso_abi_w4`` is the same RTL at WAYS = 4, with 16 table macros and 2,048 slots, as a block of its own that can sit
+beside ``gesso_abi`` in one chip. Its interface, clocking, resets, port budgets and constraints are those above. These
+notes give what differs, from run r44 (``make signoff LEVEL=gesso_abi_w4`` from an empty build folder on a clean
+checkout of commit e2dd6d6). Its views were written with ``make handoff LEVEL=gesso_abi_w4`` into build/handoff_w4 and
+checked with ``make handoff-check LEVEL=gesso_abi_w4``: the abstract equals the GDS, every scan port has arcs in the
+SS and FF shift models, and the func models agree with the layout's own timing to 0.33 ps. The block is not signed off: the
+sign-off command passes, but our clock check finds 86.6 ps (TT) and 95.3 ps (FF) of skew between clk_core and
+clk_pkt sinks on the falling edge, against 80 ps.
+
+The die is 221.616 x 354.586 um and the core 2.16 to 219.456 um by 2.16 to 352.08 um. The pins keep their edges,
+layers and order. The header pins run from hdr_data[0] at y = 351.888 um down to hdr_meta[63] at 2.304 um, and the
+controls lie between y = 183.552 and 190.800 um, with clk_core at 183.888 um and clk_pkt at 184.192 um. On the south
+edge the APB pins lie between x = 24.384 and 110.256 um, with clk_apb at 73.008 um, and the scan ports between x =
+8.448 and 213.120 um.
+
+.. list-table:: Insertion delay in ps, func mode, ideal edge at the pin (run r44, build/handoff_w4)
+   :header-rows: 1
+
+   * - Clock
+     - Edge
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - rising
+     - 22,232
+     - 240.3 to 301.5
+     - 195.1 to 254.2
+     - 172.4 to 233.5
+   * - clk_core
+     - falling
+     - 2,345
+     - 271.0 to 326.2
+     - 221.1 to 273.4
+     - 195.4 to 247.1
+   * - clk_pkt
+     - rising
+     - 1,119
+     - 240.0 to 255.1
+     - 187.6 to 201.0
+     - 159.4 to 172.2
+   * - clk_apb
+     - rising
+     - 257
+     - 141.6 to 151.6
+     - 112.3 to 121.0
+     - 97.6 to 105.6
+
+clk_pkt's root has three BUFx2 delay buffers. Its sinks sit at the early end of clk_core's range, so the parent should
+keep the two pins' edges aligned as for the released block, and must not add delay to clk_core.
+
+The twelve table macros of the released block become sixteen, in eight of the nine bank sites of a 3 x 3 array
+flush with the north and east core edges, with the south-west site left open for the check logic. The rows start at y
+= 95.76, 181.92 and 268.08 um, and the column pairs at x = 77.136 and 107.856, 124.576 and 155.296, and 172.016 and
+202.736 um (MY and R0). The lowest row has no pair in the west column. The register files lie at x = 72.441 (R0)
+and 80.801 um (MY), y = 2.16 um, where each covers two straps of each supply net.
+
+The supply pins are ten VDD and ten VSS M9 straps, 1.6 um wide and 21.6 um apart in pairs, VSS at x = 6.76 um and VDD
+at 9.96 um first. The block draws 159.2 mW, 109.6 mW of it in the macros, and its static drop is 1.46% (estimates, as
+the macros' Liberty files have a single typical view). The sixteen scan chains are fourteen clk_core chains of 1,753
+flops, one clk_pkt chain of 1,116 and one clk_apb chain of 251, so shifting takes 1,753 cycles. Chains 0 to 13 and 15
+invert from end to end. The views carry the level's name: gesso_abi_w4.gds, .lef, .v, .spef, .func.sdc, .shift.sdc,
+.insertion.txt, .scan_chains.txt and gesso_abi_w4_func_SS.lib to gesso_abi_w4_shift_FF.lib.

@@ -472,6 +472,17 @@ rtl check of run r18).
      - 0 after 6 passes; slew 327.6 ps on 14 pins of one net (sign-off)
      -
      - r43_w4_grt_margins.rst
+   * - r44
+     - ``make signoff LEVEL=gesso_abi_w4`` from an empty build folder on a clean checkout of commit e2dd6d6: SIGNOFF
+       PASS (28 checks), our clock check fails
+     - 4
+     - 91,987 synthesized; 117,709 placed
+     - +2.2 / 0 (sign-off, SS)
+     - +0.6 (sign-off, FF)
+     - 0
+     - 0; sign-off drc passes
+     - 19,438.9 (sign-off); hold cells 5.16%
+     - r44_w4_signoff_attempt3.rst
    * - r45
      - gesso_abi rebuilt from the clock tree to GDS on commit e2dd6d6, compared with run r38
      - 3

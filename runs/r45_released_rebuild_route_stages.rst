@@ -1,5 +1,5 @@
 r45: the released level rebuilt from the clock tree to GDS with the derivative's script changes
-==============================================================================================
+===============================================================================================
 
 Since run r42 the derivative changed three scripts that the released level's later stages read:
 flow/global_route_repair.tcl (commit e524cee, a fanout cap and a setup margin that a level can set), flow/clock_repair.tcl

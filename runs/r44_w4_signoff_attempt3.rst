@@ -81,5 +81,32 @@ every corner, read from this run's figures, puts clk_pkt's earliest rising edge 
 above 199.9 ps at TT and 178.6 ps at FF: two more BUFx2 stages (about 20 ps each at SS and 11 ps at FF) reach all
 three. The next attempt sets CLOCK_PKT_OFFSET to -15 ps, which the loop's 17 ps steps turn into five buffers.
 
+The worst paths at sign-off (func; timing/func/SS/setup.rpt and timing/func/FF/hold.rpt of the run's sign-off
+folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack (ps)
+     - Startpoint
+     - Endpoint
+   * - setup, SS
+     - +2.2
+     - inspect.stage[5]
+     - inspect.txn_table.slices[2].exchange[13]
+   * - setup, SS
+     - +2.4
+     - check_learn.forward.entry_data[47]
+     - binding_table.way[0].bank[1].word[0].u_site.column_data[125]
+   * - hold, FF
+     - +0.6
+     - inspect.txn_table.entries[35].requested[10]
+     - inspect.txn_table.entries[16].requested[12] (SI)
+   * - hold, FF
+     - +1.2
+     - hdr_meta[55]
+     - front.header_rx.beat_tag[7]
+
 The hand-off views were made from this run's final database (see runs/README.rst and doc/integration.rst).
 ``signoff run signoff/gesso_abi_w4.toml --release`` was run on the same build, with its verdict in the run table.

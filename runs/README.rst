@@ -474,7 +474,7 @@ rtl check of run r18).
      - r43_w4_grt_margins.rst
    * - r44
      - ``make signoff LEVEL=gesso_abi_w4`` from an empty build folder on a clean checkout of commit e2dd6d6: SIGNOFF
-       PASS (28 checks), our clock check fails
+       PASS (28 checks), our clock check fails; ``--release`` on the same build: SIGNOFF PASS (29 checks)
      - 4
      - 91,987 synthesized; 117,709 placed
      - +2.2 / 0 (sign-off, SS)
@@ -484,7 +484,8 @@ rtl check of run r18).
      - 19,438.9 (sign-off); hold cells 5.16%
      - r44_w4_signoff_attempt3.rst
    * - r45
-     - gesso_abi rebuilt from the clock tree to GDS on commit e2dd6d6, compared with run r38
+     - gesso_abi rebuilt from the clock tree to GDS on commit e2dd6d6, compared with run r38; sign-off of that build
+       at commit 618f310: SIGNOFF PASS (28 checks), our checks pass
      - 3
      - as run r38
      - as run r38 (databases equal)

@@ -109,4 +109,5 @@ folder):
      - front.header_rx.beat_tag[7]
 
 The hand-off views were made from this run's final database (see runs/README.rst and doc/integration.rst).
-``signoff run signoff/gesso_abi_w4.toml --release`` was run on the same build, with its verdict in the run table.
+``signoff run signoff/gesso_abi_w4.toml --release`` on the same build gave SIGNOFF PASS with 29 checks passing. It
+does not run our checks, so the clock check's miss stands beside it.

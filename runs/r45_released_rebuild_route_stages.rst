@@ -1,5 +1,5 @@
-r45: the released level rebuilt from the clock tree to GDS with the derivative's script changes
-===============================================================================================
+r45: the released level rebuilt from the clock tree to GDS with the derivative's script changes, and signed off
+===============================================================================================================
 
 Since run r42 the derivative changed three scripts that the released level's later stages read:
 flow/global_route_repair.tcl (commit e524cee, a fanout cap and a setup margin that a level can set), flow/clock_repair.tcl
@@ -39,3 +39,9 @@ a file, and run r45 found its two pairs of lines swapped. The order has no effec
 
 The clock tree took about 13 min, the global route 37 min and the repair after routing 7 min, beside the
 derivative's run r44 on the same machine.
+
+The sign-off command then ran on this build at commit 618f310, which carries the derivative's bench and the shared
+sign-off configuration (``signoff run signoff/gesso_abi.toml -D flow=build/flow --record``), with our own checks beside
+it (``make checks checks-cases FLOW_DIR=build/flow``). It gave SIGNOFF PASS with 28 checks passing (setup +2.1 ps, hold
++5.8 ps, IR drop 1.67%, 128.1 mW), as run r38 did. Our checks gave the same figures as run r38: vt_share 6.58%,
+utilization 51.94%, hold cells 3.97%, scan flush and xprop pass, and clock_measure passes with 0 misses.

@@ -138,7 +138,8 @@ the block synchronizes each release in its own domain. Every clock must run whil
      - 16 clk_pkt cycles (40.96 ns)
      - hdr_ready falls within three clk_pkt edges, headers in flight get RESET verdicts, the core and the event queue
        are cleared, and APB accesses to core registers get PSLVERR. After release the table is initialized for about
-       256 core cycles before hdr_ready rises.
+       256 core cycles before hdr_ready rises. A header cut by rst_core_n gets its RESET verdict at once. The sender
+       still sends its remaining beats once hdr_ready is 1, and they are accepted and ignored.
    * - rst_pkt_n
      - 16 clk_pkt cycles
      - hdr_ready is 0 and headers in flight are discarded without a verdict. Bindings and registers are kept.

@@ -256,25 +256,27 @@ chaddr at 28 (its first six bytes are the MAC), the magic cookie (99.130.83.99) 
 DHCP options are read from beat 3 only. Option 0 is one byte of padding, 255 ends the list, and every other option is
 type, length and value. The walker looks for options 53 (message type), 50 (requested address) and 51 (lease time in
 seconds). If the magic cookie is wrong, beat 3 is missing, or option 53 is not found before the end of the list, the
-end of the beat or the walker's budget of 16 options, the walk fails and the frame is punted. A missing option 50 or 51
-is treated as absent.
+end of the beat or the first six items of the list (an option or a pad each), the walk fails and the frame is punted.
+A missing option 50 or 51 is treated as absent, and so is one after the sixth item.
 
 Decisions
 ---------
 
 Frames from a trusted port (TRUST register) are never checked and never rate-limited, and get reason NONE, except for
-DHCP server messages, which are handled as below. Frames from an untrusted port are decided by the first rule that
-applies:
+DHCP server messages, which are handled as below. A trusted frame too short for its class gets NONE and has no effect.
+Frames from an untrusted port are decided by the first rule that applies:
 
 1. Port above 23: drop, BAD_PORT (for trusted and untrusted alike).
 2. MALFORMED: drop.
 3. Rate limit. ARP, ND and DHCP client frames take one token from the port's bucket for their class. An empty bucket
-   drops the frame with RATE_LIMIT, and the frame then has no other effect.
+   drops the frame with RATE_LIMIT, and the frame then has no other effect, except that an NA still removes a
+   conflicting ND entry (see ND learning).
 4. OTHER: forward, NONE.
 5. ARP. A sender hardware address that differs from the source MAC is dropped with ARP_MAC_MISMATCH. A probe (SPA
    0.0.0.0) is forwarded with PROBE if any valid, unexpired binding has the key, and dropped with NO_BINDING otherwise.
    Any other ARP frame is forwarded with BOUND if a valid, unexpired IPv4 binding holds the key and SPA. It is dropped
-   with ADDRESS_MISMATCH if the key is bound but no binding has SPA, and with NO_BINDING if the key is not bound.
+   with ADDRESS_MISMATCH if a valid, unexpired binding of either family has the key but none has SPA, and with
+   NO_BINDING if the key is not bound.
 6. IPV4 and IPV6: as ARP, with the IPv4 or the full 128-bit IPv6 source address, without the MAC and probe rules.
 7. ND. A neighbor solicitation with source :: is duplicate-address detection (DAD). When ND learning is on, the DAD NS
    is recorded in the ND pending table whether or not its key is bound. It is forwarded with PROBE if the key is bound,
@@ -292,7 +294,7 @@ applies:
       * - DISCOVER (1), REQUEST (3)
         - Record a transaction; the requested address is option 50, else ciaddr
       * - DECLINE (4)
-        - Retire {chaddr, VLAN, port, option 50}
+        - Retire {chaddr, VLAN, port, option 50}, or address 0.0.0.0 when option 50 is absent
       * - RELEASE (7)
         - Retire {chaddr, VLAN, port, ciaddr}
       * - Others
@@ -309,10 +311,11 @@ DHCP transactions
 -----------------
 
 The transaction table has 48 entries, two for each port. An entry holds xid, chaddr, VLAN, the requested address and
-the remaining time. A client message refreshes the port's open entry with the same xid and chaddr, or else takes a
-free entry of the port, or else replaces the older entry, which counts one in CNT_TXN_LOST. An entry that reaches
+the remaining time, and entries 2p and 2p+1 belong to port p. A client message refreshes (rewrites, with its VLAN and
+requested address) the port's open entry with the same xid and chaddr, or else takes a free entry of the port, or else
+replaces the entry recorded or refreshed longer ago, which counts one in CNT_TXN_LOST. An entry that reaches
 DHCP_TIMEOUT seconds is freed and also counts one. An ACK or NAK matches an open entry with equal xid, chaddr and VLAN
-on any port; if several match, the lowest-numbered entry is taken. The search takes several core cycles. A client
+on any port. If several match, the lowest-numbered entry is taken. The search takes several core cycles. A client
 message and an ACK for the same transaction that are at most 8 headers apart may be handled in either order; the bench
 spaces them further.
 
@@ -324,12 +327,16 @@ that an entry already holds refreshes the entry when the key is the same. When t
 address: the entry is removed with an ND_CONFLICT event and the new NS is not recorded. A DAD NS with no free entry is
 not recorded and counts one in CNT_ND_LOST. A neighbor advertisement (ICMPv6 136) from any port, whatever its own
 verdict, whose target equals an entry's target and whose source MAC or port differs from the entry's, removes the entry
-with an ND_CONFLICT event. The owner of an address therefore stops another host from binding it by defending it in
-the usual way. An entry whose ND_DAD_TIME runs out is installed as {MAC, VLAN, port, target, IPv6} with the lease
-ND_LEASE and origin ND. While the learn queue is full, a due entry waits in the table and is installed when the queue
-has room, so entries that run out together are all installed.
+with an ND_CONFLICT event. An NA too short for ND or with a port above 23 removes nothing. The owner of an address
+therefore stops another host from binding it by defending it in the usual way. An entry whose ND_DAD_TIME runs out is
+installed as {MAC, VLAN, port, target, IPv6} with the lease ND_LEASE and origin ND. Entries recorded before ND_LEARN is
+cleared still run out and are installed. While the learn queue is full, a due entry waits in the table and is
+installed when the queue has room, so entries that run out together are all installed. A waiting entry is still an
+entry. An NA or another key's DAD NS removes it, and a DAD NS of its own key restarts it, so that it is installed only
+when the new time runs out.
 
-Timers count ticks of the lease clock: a timer started with N seconds ends between N-1 and N seconds later.
+Timers count ticks of the lease clock, and a timer started with N seconds ends between N-1 and N seconds later. A
+timer keeps the value it was started with, and a value of 0 acts as 1.
 
 Binding table
 -------------
@@ -360,14 +367,19 @@ order:
 
 Learn versus check: a write to the table is seen by every header whose check compare comes in the core cycle after
 the write was decided, or later. An ACK's install is decided a few clk_pkt cycles after the ACK itself, because the
-transaction search, the learn queue and the learn read come first: with an empty learn queue and no relocation, a
-header whose last beat is accepted 8 clk_pkt cycles or more after the ACK's last beat is checked against the new
-binding. For a header of the same host accepted earlier, the order is free. A retire behaves alike.
+transaction search, the learn queue and the learn read come first. With an empty learn queue and no relocation, a
+header whose last beat is accepted 8 clk_pkt cycles or more after the ACK's last beat (3 x WAYS + 6 while AGING or
+SCRUB is on, because a walk step in progress finishes first) is checked against the new binding. For a header of the
+same host accepted earlier, the order is free. A retire behaves alike.
 
-When AGING is on, idle table slots walk every index: expired bindings are cleared with an EXPIRE event. When SCRUB is
-on, the same walk writes back words whose single-bit error was corrected. A word with an uncorrectable error counts as
-no binding. Its slot is cleared and an ECC_ERROR event is raised with way and index. CNT_ECC_CORRECTED counts table
-reads in which at least one word was corrected, and CNT_ECC_UNCORRECTABLE the slots found uncorrectable.
+While AGING or SCRUB is on, idle table slots walk every index. AGING clears expired bindings with an EXPIRE event, and
+SCRUB writes back words whose single-bit error was corrected.
+
+A word with an uncorrectable error counts as no binding. Its slot is cleared and an ECC_ERROR event is raised with way
+and index. The learn engine's reads clear every uncorrectable slot they find. A check handles one uncorrectable slot at
+a time, and another that it finds meanwhile is handled when a later read finds it (the walk reaches every slot while
+AGING or SCRUB is on). CNT_ECC_CORRECTED counts table reads in which at least one word was corrected, and
+CNT_ECC_UNCORRECTABLE the slots found uncorrectable.
 
 After the core reset the whole table is written invalid (256 core cycles) before hdr_ready can rise.
 
@@ -384,14 +396,16 @@ Lease clock
 
 SECONDS starts at 0 at the core reset and counts one every TICK_DIV + 1 core cycles (1 s with the reset value). It
 cannot wrap in service. A write to TICK_DIV takes effect at once: the second in progress ends as soon as its count of
-core cycles reaches the new value.
+core cycles reaches the new value. TICK_DIV must be 143 or more, because the transaction and ND timers are swept once
+after each tick, and the sweep takes 144 core cycles.
 
 Events
 ------
 
 Every event is two 128-bit records written together, or neither. The queue holds 128 records (64 events). An event
 that finds fewer than two free records, or that is raised while the event merger's buffer is full, is dropped and
-counted in CNT_EVENT_LOST. EVENT_MASK bit t enables event type t.
+counted in CNT_EVENT_LOST. EVENT_MASK bit t enables event type t. Events raised by one header enter the queue in
+either order.
 
 .. list-table:: Record A
    :header-rows: 1
@@ -411,7 +425,8 @@ counted in CNT_EVENT_LOST. EVENT_MASK bit t enables event type t.
    * - 79:32
      - MAC
    * - 111:80
-     - Expiry (INSTALL, RENEW), lease (LEARN_FAIL, ACK_NO_TRANSACTION), else 0
+     - Expiry for INSTALL, RENEW and EXPIRE (0 for a static binding), lease for LEARN_FAIL and ACK_NO_TRANSACTION,
+       else 0
    * - 119:112
      - Address bits 127:120
 
@@ -425,7 +440,9 @@ counted in CNT_EVENT_LOST. EVENT_MASK bit t enables event type t.
    * - 127:8
      - Address bits 119:0
 
-Other bits are zero.
+Other bits are zero. Family and Static are the binding's for INSTALL, RENEW, RETIRE (static 0) and EXPIRE. LEARN_FAIL
+carries the request's family, and its static bit is free. Both are 0 for ACK_NO_TRANSACTION and ECC_ERROR, and
+ND_CONFLICT has family 1 and static 0.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +467,8 @@ Other bits are zero.
      - An install could not be placed, or the learn queue was full
    * - 6
      - ACK_NO_TRANSACTION
-     - An ACK or NAK found no transaction; key {chaddr, VLAN, port of the ACK}, address yiaddr (0 for a NAK), lease option 51
+     - An ACK or NAK found no transaction; key {chaddr, VLAN, port of the ACK}, address yiaddr (0 for a NAK),
+       lease option 51, or 0xFFFFFFFF when absent (a NAK too)
    * - 7
      - ECC_ERROR
      - An uncorrectable word; key fields 0, address bits 8:0 index, 11:9 way, 12 set when word 1 failed
@@ -464,10 +482,11 @@ record. Reading an empty queue returns 0 and pops nothing.
 Registers
 ---------
 
-APB3 with 12-bit byte addresses and 32-bit data. Registers in the APB domain (EVQ_*, IRQ_ENABLE) answer without wait
-states. All others live in the core and answer through a clock-crossing bridge after a few clk_apb wait states. An
-unmapped address, or one with paddr[1:0] not 0, gives PSLVERR (a write is ignored, a read returns 0). An access to a core
-register while the core is in reset gives PSLVERR without hanging. Writes to read-only registers are ignored.
+APB3 with 12-bit byte addresses and 32-bit data. Registers in the APB domain (EVQ_*, IRQ_ENABLE), and unmapped or
+misaligned addresses, answer after one wait state. All others live in the core and answer through a clock-crossing
+bridge after a few clk_apb wait states. An unmapped address, or one with paddr[1:0] not 0, gives PSLVERR (a write is
+ignored, a read returns 0). An access to a core register while the core is in reset gives PSLVERR without hanging.
+Writes to read-only and RC registers are ignored. Bits outside the fields read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +520,7 @@ register while the core is in reset gives PSLVERR without hanging. Writes to rea
      - TICK_DIV
      - RW
      - 1171874999
-     - Core cycles per second, minus 1
+     - Core cycles per second, minus 1 (143 or more)
    * - 0x014
      - SECONDS
      - RO
@@ -541,7 +560,7 @@ register while the core is in reset gives PSLVERR without hanging. Writes to rea
      - EVENT_MASK
      - RW
      - 0x000001FE
-     - Bit t enables event type t
+     - [15:0] bit t enables event type t
    * - 0x034
      - INJECT
      - RW
@@ -647,13 +666,18 @@ Counters are 32 bits and saturate. A read returns the count and clears it; an in
 clearing read is kept. TRUST and CTRL changes apply to headers issued after the write completes; for headers already in
 the pipeline the order is free.
 
-A table command runs when TBL_CMD is written, using the registers above. Install and retire take the same path as
-snooped learns, with origin software. Lookup reads the key's ways and reports hit, the way and the expiry. Raw read
-loads the TBL registers with the fields stored at way and index. A command written while one is busy is ignored.
-Commands written during table initialization wait for it.
+A table command runs when TBL_CMD is written, using the values that the registers above hold at that write. A command
+waits until the learn queue is empty. Install and retire take the same path as snooped learns, with origin software.
+An install takes its static flag from TBL_LEASE, and TBL_KEY[25] and [31] only report raw reads. Lookup searches the
+key's ways for the binding {key, family, address} of the TBL registers and reports hit, the way and the expiry, whether
+or not that expiry has passed. Raw read loads the TBL registers with the fields stored at way and index. The way must
+be below WAYS, and a raw read of another way returns undefined values and changes nothing beyond the clearing of
+uncorrectable slots (see Binding table). A command written while one is busy is ignored. Commands written during table
+initialization wait for it.
 
 Error injection: with ARM set, the next table write (not an initialization write) flips bit A and bit B (where
-enabled, 0 to 127) of the stored codeword of word 0 or word 1. ARM clears itself when the write is done.
+enabled, 0 to 127) of the stored codeword of word 0 or word 1. When bit A and bit B are the same bit, it flips once.
+ARM clears itself when the write is done.
 
 Resets
 ------
@@ -672,8 +696,10 @@ rst_apb_n. The specification derives them.
      - Table, transactions, ND entries, buckets, counters, configuration registers and lease clock return to reset
        values. The table is initialized after release.
      - hdr_ready falls within three clk_pkt edges after assertion, before the core itself is reset. Every header in
-       flight gets a RESET verdict, one per clk_pkt cycle in acceptance order. hdr_ready rises after initialization.
-       The event queue is emptied. APB accesses to core registers get PSLVERR until the reset is released.
+       flight gets a RESET verdict, one per clk_pkt cycle in acceptance order. A header cut by rst_core_n gets its
+       RESET verdict at once. The sender still sends its remaining beats once hdr_ready is 1, and they are accepted
+       and ignored. hdr_ready rises after initialization. The event queue is emptied. APB accesses to core registers
+       get PSLVERR until the reset is released.
    * - rst_pkt_n
      - hdr_ready is 0, headers in flight are forgotten and get no verdict.
      - The core discards captured beats and headers in flight: no verdict, no learn and no transaction come from

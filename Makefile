@@ -112,7 +112,7 @@ CI_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makef
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS='WAYS $(WAYS)' \
   SLVT_CELL_LEF=$(SLVT_CELL_LEF) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
-.PHONY: test test-model test-signoff ci-global-place ci-checks bench test-signoff-w4 ci-checks-w4
+.PHONY: test test-model test-signoff ci-global-place ci-checks bench bench-phase-case test-signoff-w4 ci-checks-w4
 
 test: test-model test-signoff ci-checks test-signoff-w4 ci-checks-w4
 
@@ -124,6 +124,17 @@ test-signoff:
 
 bench:
 	tb/run.sh
+
+# The capture assertion in the transfer unit must fire on a phase decode shifted by one core cycle.
+PHASE_CASE_DIR = build/phase_case
+
+bench-phase-case:
+	rm -rf $(PHASE_CASE_DIR) && mkdir -p $(PHASE_CASE_DIR)
+	cp -r rtl tb macros $(PHASE_CASE_DIR)/
+	patch -s -d $(PHASE_CASE_DIR) -p1 < tests/cases/bench/phase_shift.patch
+	! BENCH_BUILD=$(abspath $(PHASE_CASE_DIR))/bench $(PHASE_CASE_DIR)/tb/run.sh workload
+	line=$$(grep -n 'capture_enable |-> phase_toggle != toggle_seen' $(PHASE_CASE_DIR)/rtl/abi_transfer.sv | cut -d: -f1); \
+	  grep "abi_transfer.sv:$$line: Assertion failed" $(PHASE_CASE_DIR)/bench/workload.log
 
 # The derivative's design, bench and constraints: its flow in CI stops after the
 # floorplan, and the early check reads that database.

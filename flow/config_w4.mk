@@ -19,11 +19,14 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_w4.tcl
 export CLOCK_TRUNK_CENTRE = leaves
 export CLOCK_TRUNK_GAPS = 1
 
-# clk_pkt's root delay aims 40 ps below its prediction. In run r41 clk_pkt's
-# sinks came 325 to 340 ps late at SS, after clk_core's 256 to 321, and the
-# pair's skew was 83 ps. Forty picoseconds less puts them in the middle of the
-# 74 ps window in which both edges keep the pair within 80 ps.
-export CLOCK_PKT_OFFSET = -40
+# clk_pkt's root delay aims 15 ps below its prediction. At -40 (run r44) clk_pkt
+# took three delay buffers and its earliest rising edge came 76 ps before run r41's
+# (no offset, six buffers): the pair met 80 ps at SS but missed it on the falling
+# edge at TT (86.6 ps) and FF (95.3 ps). From run r44's edges, clk_pkt's earliest
+# sink must lie between 242.5 and 318.6 ps at SS, above 199.9 ps at TT and above
+# 178.6 ps at FF, and each buffer of the chain adds about 20 ps at SS and 11 ps at
+# FF, so five buffers (-15) put it inside the window at all three corners.
+export CLOCK_PKT_OFFSET = -15
 
 # Global route
 # Fanout cap and setup margin of the repair after global routing (run r41).

@@ -25,6 +25,7 @@ module abi_binding_table #(
   output logic [WAYS-1:0]                 response_corrected,
   output logic [WAYS-1:0]                 response_fatal,
   output logic [WAYS-1:0]                 response_fatal_word1,
+  output logic [WAYS-1:0]                 response_empty,
   output logic                            init_done
 );
 
@@ -152,7 +153,8 @@ module abi_binding_table #(
       .response_data        (response_data[w]),
       .response_corrected   (response_corrected[w]),
       .response_fatal       (response_fatal[w]),
-      .response_fatal_word1 (response_fatal_word1[w])
+      .response_fatal_word1 (response_fatal_word1[w]),
+      .response_empty       (response_empty[w])
     );
   end
 

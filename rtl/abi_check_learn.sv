@@ -46,6 +46,7 @@ module abi_check_learn #(
   input  logic [WAYS-1:0]                  response_corrected,
   input  logic [WAYS-1:0]                  response_fatal,
   input  logic [WAYS-1:0]                  response_fatal_word1,
+  input  logic [WAYS-1:0]                  response_empty,
   input  logic                             init_done,
   // events and counts
   output logic                             event_valid,
@@ -313,6 +314,7 @@ module abi_check_learn #(
     .view_corrected(corrected),
     .view_fatal(fatal),
     .view_fatal_word1(response_fatal_word1),
+    .view_empty(response_empty),
     .view_valid(valid),
     .view_live(live),
     .view_binding_equal(binding_equal),
@@ -333,7 +335,7 @@ module abi_check_learn #(
   );
 
   // Retire of an uncorrectable slot found by a check
-  // A slot whose word 0 cannot be read counts as a binding lost, because its valid bit cannot be trusted.
+  // Its clear counts a binding lost unless the read found the slot empty.
   logic       retire_pending;
   logic [2:0] retire_way;
   logic [8:0] retire_index;
@@ -380,7 +382,7 @@ module abi_check_learn #(
       retire_way <= found_way;
       retire_index <= check_index_late[WAY_BITS'(found_way)];
       retire_word1 <= response_fatal_word1[WAY_BITS'(found_way)];
-      retire_counted <= !response_fatal_word1[WAY_BITS'(found_way)] || valid[WAY_BITS'(found_way)];
+      retire_counted <= !response_empty[WAY_BITS'(found_way)];
     end
   end
 

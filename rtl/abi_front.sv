@@ -10,6 +10,7 @@ module abi_front (
   output logic                       hdr_ready,
   output logic                       verdict_valid_out,
   output logic [15:0]                verdict_data_out,
+  output logic                       verdict_sent,
   input  logic                       clk,
   input  logic                       rst,
   input  logic                       flush,
@@ -76,7 +77,8 @@ module abi_front (
     .beat_length      (beat_length),
     .beat_tag         (beat_tag),
     .return_valid     (return_valid),
-    .return_data      (return_data)
+    .return_data      (return_data),
+    .verdict_sent     (verdict_sent)
   );
 
   abi_transfer #(

@@ -2,7 +2,8 @@
 // tag of every header whose first beat was taken until its verdict leaves, and drive
 // hdr_ready from that count and from the state of both resets. While the core is in
 // reset we answer the headers still in flight ourselves, oldest first, with a RESET
-// verdict, and drop whatever the core still returns.
+// verdict, and drop whatever the core still returns. The core commits a header's
+// effects only once verdict_sent shows that its verdict left.
 module abi_header_rx #(
   parameter int FIELD_LOW = 6
 ) (
@@ -30,7 +31,8 @@ module abi_header_rx #(
   output logic [13:0]                    beat_length,
   output logic [7:0]                     beat_tag,
   input  logic                           return_valid,
-  input  logic [15:0]                    return_data
+  input  logic [15:0]                    return_data,
+  output logic                           verdict_sent
 );
 
   import abi_pkg::*;
@@ -123,6 +125,16 @@ module abi_header_rx #(
       end else if (core_answer) begin
         verdict_data_out <= return_data;
       end
+    end
+  end
+
+  // Core verdicts that left
+  // A separate copy of the output register's load, so the output port keeps its own flop.
+  always_ff @(posedge clk_pkt) begin
+    if (rst_pkt) begin
+      verdict_sent <= 1'b0;
+    end else begin
+      verdict_sent <= core_answer;
     end
   end
 

@@ -1,8 +1,9 @@
 // We decide every header's verdict and its side effects: class rules, token buckets, DHCP transactions,
 // duplicate-address probes and the resulting learn requests and events. A header moves through three stage
 // registers, each held for one clk_pkt cycle (issue to +3, +3 to +6, +6 to +9), so three headers are in flight
-// and every table sees them strictly in order. The verdict leaves at issue + 7, and learn requests and events
-// follow without ever holding it back.
+// and every table sees them strictly in order. The verdict leaves at issue + 7. Records, frees, ND commits,
+// learn requests and counts wait one clk_pkt cycle more in a commit register, until the front end shows that
+// the verdict left, so a header whose verdict rst_pkt_n discards has no effect.
 module abi_inspect (
   input  logic clk,
   input  logic rst,
@@ -26,6 +27,7 @@ module abi_inspect (
   input  abi_pkg::abi_dhcp_options_t dhcp_options,
   output logic        verdict_valid,
   output logic [15:0] verdict_data,
+  input  logic        verdict_sent,
   output logic        learn_valid,
   output abi_pkg::abi_learn_t learn,
   input  logic        learn_ready,
@@ -41,13 +43,13 @@ module abi_inspect (
   import abi_pkg::*;
 
   // Header age in core cycles
-  logic [8:1] stage;
+  logic [11:1] stage;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       stage <= '0;
     end else begin
-      stage <= {stage[7:1], hdr_issue};
+      stage <= {stage[10:1], hdr_issue};
     end
   end
 
@@ -126,9 +128,7 @@ module abi_inspect (
   logic       action_nak;
   logic       action_dad;
   logic       action_na;
-  logic       count_drop;
-  logic       count_punt;
-  logic       count_rate;
+  logic       verdict_rate;
 
   abi_verdict verdict (
     .clk              (clk),
@@ -166,9 +166,7 @@ module abi_inspect (
     .action_nak       (action_nak),
     .action_dad       (action_dad),
     .action_na        (action_na),
-    .count_drop       (count_drop),
-    .count_punt       (count_punt),
-    .count_rate       (count_rate)
+    .verdict_rate     (verdict_rate)
   );
 
   abi_rate_limiter rate_limiter (
@@ -212,6 +210,7 @@ module abi_inspect (
   logic [31:0]  option_lease;
   logic [31:0]  dhcp_address;
   logic [31:0]  dhcp_word;
+  logic [31:0]  action_xid;
   logic [47:0]  action_mac;
   logic [11:0]  action_vlan;
   logic [4:0]   action_port;
@@ -244,11 +243,72 @@ module abi_inspect (
   );
 
   always_ff @(posedge action_clk) begin
+    action_xid <= search_detail[143:112];
     action_mac <= search_nd ? search_key.mac : search_detail[111:64];
     action_vlan <= search_key.vlan;
     action_port <= search_key.port;
     action_word <= dhcp_word;
     action_address <= search_nd ? search_detail[127:0] : {96'd0, dhcp_address};
+  end
+
+  // Commit register
+  // It holds the header's actions and their operands for the clk_pkt cycle after the verdict, and the
+  // commit goes ahead only if verdict_sent, sampled one core cycle after the clk_pkt edge at which the
+  // verdict left, shows that it did.
+  logic         verdict_left;
+  logic         commit;
+  logic         committed;
+  logic         commit_record;
+  logic         commit_retire;
+  logic         commit_ack;
+  logic         commit_nak;
+  logic         commit_dad;
+  logic         commit_na;
+  logic         commit_drop;
+  logic         commit_punt;
+  logic         commit_rate;
+  logic [47:0]  commit_mac;
+  logic [11:0]  commit_vlan;
+  logic [4:0]   commit_port;
+  logic [31:0]  commit_word;
+  logic [127:0] commit_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      verdict_left <= 1'b0;
+      committed <= 1'b0;
+    end else begin
+      verdict_left <= verdict_sent;
+      committed <= commit;
+    end
+  end
+
+  assign commit = stage[10] && verdict_left;
+
+  logic commit_clk;
+
+  abi_clock_gate commit_gate (
+    .clk       (clk),
+    .enable    (stage[9]),
+    .scan_en   (scan_en),
+    .clk_gated (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    commit_record <= action_record;
+    commit_retire <= action_retire;
+    commit_ack <= action_ack;
+    commit_nak <= action_nak;
+    commit_dad <= action_dad;
+    commit_na <= action_na;
+    commit_drop <= verdict_data[15];
+    commit_punt <= verdict_data[8];
+    commit_rate <= verdict_rate;
+    commit_mac <= action_mac;
+    commit_vlan <= action_vlan;
+    commit_port <= action_port;
+    commit_word <= action_word;
+    commit_address <= action_address;
   end
 
   // DHCP transactions
@@ -260,8 +320,8 @@ module abi_inspect (
   logic [31:0] found_requested;
   logic        txn_lost;
 
-  assign record_valid = stage[7] && action_record && !flush;
-  assign lookup_valid = stage[7] && (action_ack || action_nak) && !flush;
+  assign record_valid = commit && commit_record;
+  assign lookup_valid = commit && (commit_ack || commit_nak);
 
   abi_txn_table txn_table (
     .clk              (clk),
@@ -270,16 +330,16 @@ module abi_inspect (
     .phase            (phase),
     .tick             (tick),
     .timeout          (config_regs.dhcp_timeout),
-    .compare_slice    (stage[6:4]),
-    .compare_xid      (search_detail[143:112]),
-    .compare_chaddr   (search_detail[111:64]),
-    .compare_vlan     (search_key.vlan),
-    .compare_port     (search_key.port),
+    .compare_slice    (stage[9:7]),
+    .compare_xid      (action_xid),
+    .compare_chaddr   (action_mac),
+    .compare_vlan     (action_vlan),
+    .compare_port     (action_port),
     .record_valid     (record_valid),
-    .record_xid       (action_word),
-    .record_chaddr    (action_mac),
-    .record_vlan      (action_vlan),
-    .record_requested (action_address[31:0]),
+    .record_xid       (commit_word),
+    .record_chaddr    (commit_mac),
+    .record_vlan      (commit_vlan),
+    .record_requested (commit_address[31:0]),
     .lookup_valid     (lookup_valid),
     .lookup_found     (lookup_found),
     .found_valid      (found_valid),
@@ -304,13 +364,13 @@ module abi_inspect (
     .phase           (phase),
     .tick            (tick),
     .dad_time        (config_regs.nd_dad_time),
-    .compare_valid   (stage[5]),
-    .compare_target  (search_detail[127:0]),
-    .compare_key     (search_key),
-    .commit_dad      (stage[7] && action_dad && !flush),
-    .commit_na       (stage[7] && action_na && !flush),
-    .commit_key      ({action_mac, action_vlan, action_port}),
-    .commit_target   (action_address),
+    .compare_valid   (stage[8]),
+    .compare_target  (action_address),
+    .compare_key     ({action_mac, action_vlan, action_port}),
+    .commit_dad      (commit && commit_dad),
+    .commit_na       (commit && commit_na),
+    .commit_key      ({commit_mac, commit_vlan, commit_port}),
+    .commit_target   (commit_address),
     .conflict        (nd_conflict),
     .lost            (nd_lost),
     .install_blocked (install_blocked),
@@ -328,7 +388,7 @@ module abi_inspect (
   abi_key_t     request_key;
   logic [127:0] request_address;
 
-  assign header_learn = stage[8] && (action_retire || found_valid);
+  assign header_learn = committed && (commit_retire || found_valid);
 
   // A due ND entry waits in its table while the learn queue is full, so a burst of entries
   // that expire on one tick is installed in turn rather than dropped.
@@ -338,7 +398,7 @@ module abi_inspect (
 
   // Key and address
   // The learn request and our own event share them. The ND table's entry serves an install and a
-  // conflict, which it reads in phase 2 and phase 1, and the action register serves everything else.
+  // conflict, which it reads in phase 2 and phase 1, and the commit register serves everything else.
   assign use_pending = nd_conflict || (phase == 2'd2 && !header_learn);
 
   always_comb begin
@@ -346,10 +406,10 @@ module abi_inspect (
       request_key = nd_read_key;
       request_address = nd_read_target;
     end else begin
-      request_key.mac = action_mac;
-      request_key.vlan = action_vlan;
-      request_key.port = (header_learn && !action_retire) ? found_port : action_port;
-      request_address = (header_learn && action_nak) ? {96'd0, found_requested} : action_address;
+      request_key.mac = commit_mac;
+      request_key.vlan = commit_vlan;
+      request_key.port = (header_learn && !commit_retire) ? found_port : commit_port;
+      request_address = (header_learn && commit_nak) ? {96'd0, found_requested} : commit_address;
     end
   end
 
@@ -357,10 +417,10 @@ module abi_inspect (
     learn.key = request_key;
     learn.addr = request_address;
     if (header_learn) begin
-      learn.retire = action_retire || action_nak;
+      learn.retire = commit_retire || commit_nak;
       learn.origin = ORIGIN_DHCP;
       learn.family = 1'b0;
-      learn.lease = action_ack ? action_word : 32'd0;
+      learn.lease = commit_ack ? commit_word : 32'd0;
     end else begin
       learn.retire = 1'b0;
       learn.origin = ORIGIN_ND;
@@ -390,7 +450,7 @@ module abi_inspect (
       own_event.event_type = EVENT_ACK_NO_TRANSACTION;
       own_event.family = 1'b0;
       own_event.is_static = 1'b0;
-      own_event.lease = action_word;
+      own_event.lease = commit_word;
     end else begin
       own_event.event_type = EVENT_ND_CONFLICT;
       own_event.family = 1'b1;
@@ -435,9 +495,9 @@ module abi_inspect (
       count <= '0;
     end else begin
       count <= '0;
-      count[COUNT_DROP] <= count_drop;
-      count[COUNT_PUNT] <= count_punt;
-      count[COUNT_RATE] <= count_rate;
+      count[COUNT_DROP] <= commit && commit_drop;
+      count[COUNT_PUNT] <= commit && commit_punt;
+      count[COUNT_RATE] <= commit && commit_rate;
       count[COUNT_LEARN_FAIL] <= learn_fail;
       count[COUNT_TXN_LOST] <= txn_lost;
       count[COUNT_ND_LOST] <= nd_lost;

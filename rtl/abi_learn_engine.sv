@@ -42,6 +42,7 @@ module abi_learn_engine #(
   input  logic [WAYS-1:0]                  view_corrected,
   input  logic [WAYS-1:0]                  view_fatal,
   input  logic [WAYS-1:0]                  view_fatal_word1,
+  input  logic [WAYS-1:0]                  view_empty,
   input  logic [WAYS-1:0]                  view_valid,
   input  logic [WAYS-1:0]                  view_live,
   input  logic [WAYS-1:0]                  view_binding_equal,
@@ -150,6 +151,7 @@ module abi_learn_engine #(
   logic [WAYS-1:0] binding_equal;
   logic [WAYS-1:0] fatal;
   logic [WAYS-1:0] fatal_word1;
+  logic [WAYS-1:0] empty;
   logic [WAYS-1:0] corrected;
   abi_binding_t    focus_data;
   logic            focus_fatal;
@@ -345,6 +347,7 @@ module abi_learn_engine #(
       binding_equal <= view_binding_equal;
       fatal <= view_fatal;
       fatal_word1 <= view_fatal_word1;
+      empty <= view_empty;
       corrected <= view_corrected;
       focus_data <= focus_binding;
       focus_fatal <= view_fatal[WAY_BITS'(focus)];
@@ -389,7 +392,7 @@ module abi_learn_engine #(
       plan_next.data = DATA_ZERO;
       plan_next.ecc = 1'b1;
       plan_next.word1 = fatal_word1[WAY_BITS'(way)];
-      plan_next.down = !fatal_word1[WAY_BITS'(way)] || valid[WAY_BITS'(way)];
+      plan_next.down = !empty[WAY_BITS'(way)];
       plan_next.clear = one_hot(way);
       plan_next.clear_valid = 1'b1;
       plan_next.next = NEXT_PLAN;

@@ -7,7 +7,8 @@ module abi_table_read (
   output abi_pkg::abi_binding_t        response_data,
   output logic                         response_corrected,
   output logic                         response_fatal,
-  output logic                         response_fatal_word1
+  output logic                         response_fatal_word1,
+  output logic                         response_empty
 );
 
   // Read register
@@ -32,12 +33,37 @@ module abi_table_read (
     );
   end
 
+  // Empty slot
+  // A slot whose word 0 is uncorrectable held no binding if that codeword lies within two bit flips of the
+  // all-zero word that every clear writes. Its valid bit alone would miscount whenever a flip hits it.
+  function automatic logic at_most_two_ones(input logic [127:0] word);
+    logic [127:0] one;
+    logic [127:0] two;
+    logic [127:0] three;
+    one = word;
+    two = '0;
+    three = '0;
+    for (int level = 1; level <= 7; level++) begin
+      for (int i = 0; i < (128 >> level); i++) begin
+        three[i] = three[2*i] | three[2*i+1] | (two[2*i] & one[2*i+1]) | (one[2*i] & two[2*i+1]);
+        two[i] = two[2*i] | two[2*i+1] | (one[2*i] & one[2*i+1]);
+        one[i] = one[2*i] | one[2*i+1];
+      end
+    end
+    return !three[0];
+  endfunction
+
+  logic empty;
+
+  assign empty = fatal[0] ? at_most_two_ones(read_word[0]) : !data[0][0];
+
   // Response register
   always_ff @(posedge clk) begin
     response_data <= data;
     response_corrected <= read_valid && (corrected[0] || corrected[1]);
     response_fatal <= read_valid && (fatal[0] || fatal[1]);
     response_fatal_word1 <= read_valid && fatal[1];
+    response_empty <= empty;
   end
 
 endmodule

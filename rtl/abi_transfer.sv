@@ -198,7 +198,9 @@ module abi_transfer #(
   end
 
   // Phase rules behind the crossing constraints
-  assert property (@(posedge clk) disable iff (rst) capture_enable |-> phase == 2'd0);
+  // The capture registers load only at the end of the core cycle that begins at a clk_pkt edge, the one in
+  // which the toggle differs from its last core sample. This ties the decode to the clocks themselves.
+  assert property (@(posedge clk) disable iff (rst) capture_enable |-> phase_toggle != toggle_seen[0]);
 
   assert property (@(posedge clk) disable iff (rst) phase == 2'd1 |=> phase == 2'd2);
 

@@ -38,9 +38,7 @@ module abi_verdict (
   output logic                         action_nak,
   output logic                         action_dad,
   output logic                         action_na,
-  output logic                         count_drop,
-  output logic                         count_punt,
-  output logic                         count_rate
+  output logic                         verdict_rate
 );
 
   import abi_pkg::*;
@@ -182,7 +180,6 @@ module abi_verdict (
   assign punt = (reason == REASON_DHCP_PUNT);
 
   logic verdict_loaded;
-  logic verdict_rate;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -197,9 +194,6 @@ module abi_verdict (
   end
 
   assign verdict_valid = verdict_loaded && !flush;
-  assign count_drop = verdict_valid && verdict_data[15];
-  assign count_punt = verdict_valid && verdict_data[8];
-  assign count_rate = verdict_valid && verdict_rate;
 
   // Table actions, held until the next header's final stage
   logic client_ok;

@@ -98,6 +98,7 @@ module gesso_abi #(
   abi_pkg::abi_dhcp_options_t dhcp_options;
   logic                       core_verdict_valid;
   logic [15:0]                core_verdict_data;
+  logic                       verdict_sent;
   logic                       init_done;
 
   abi_front front (
@@ -111,6 +112,7 @@ module gesso_abi #(
     .hdr_ready         (hdr_ready),
     .verdict_valid_out (verdict_valid),
     .verdict_data_out  (verdict_data),
+    .verdict_sent      (verdict_sent),
     .clk               (clk_core),
     .rst               (rst_front),
     .flush             (flush_front),
@@ -138,6 +140,7 @@ module gesso_abi #(
   logic [WAYS-1:0]                  response_corrected;
   logic [WAYS-1:0]                  response_fatal;
   logic [WAYS-1:0]                  response_fatal_word1;
+  logic [WAYS-1:0]                  response_empty;
 
   abi_binding_table #(
     .WAYS (WAYS)
@@ -158,6 +161,7 @@ module gesso_abi #(
     .response_corrected   (response_corrected),
     .response_fatal       (response_fatal),
     .response_fatal_word1 (response_fatal_word1),
+    .response_empty       (response_empty),
     .init_done            (init_done)
   );
 
@@ -216,6 +220,7 @@ module gesso_abi #(
     .response_corrected   (response_corrected),
     .response_fatal       (response_fatal),
     .response_fatal_word1 (response_fatal_word1),
+    .response_empty       (response_empty),
     .init_done            (init_done),
     .event_valid          (learn_event_valid),
     .event_record         (learn_event),
@@ -250,6 +255,7 @@ module gesso_abi #(
     .dhcp_options      (dhcp_options),
     .verdict_valid     (core_verdict_valid),
     .verdict_data      (core_verdict_data),
+    .verdict_sent      (verdict_sent),
     .learn_valid       (learn_valid),
     .learn             (learn),
     .learn_ready       (learn_ready),

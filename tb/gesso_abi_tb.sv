@@ -14,7 +14,7 @@ module gesso_abi_tb;
   localparam int MAX_PRINTED_ERRORS = 300;
 
   // Idle clk_pkt cycles after each DHCP ACK of a bulk bind, so that the learn queue never overflows
-  localparam int ACK_SPACING = 6;
+  localparam int ACK_SPACING = 7;
 
   // Past 2^17 and past 166912 seconds, where an expiry field of 17 to 19 bits would have let the 8-day lease lapse
   localparam int LONG_RUN_SECONDS = 170000;

@@ -3214,6 +3214,24 @@ module gesso_abi_tb;
                       a < 3 ? REASON_BOUND : REASON_ADDRESS_MISMATCH);
     expect_corrected(0, 64'h7fff_ffff);
     checkpoint("ecc double in the third way");
+
+    // Double error written by the retire that empties a slot, from an empty table
+    core_reset_pulse(0, 20 * pkt_period, 0);
+    wait_link();
+    set_ctrl(0);
+    mac = host_mac(4, 40);
+    table_install(mac, 12'(port_vlan(4)), 5'd4, 0, {96'h0, host_ip(4, 40)}, 32'hffff_ffff);
+    table_retire(mac, 12'(port_vlan(4)), 5'd4, 0, {96'h0, host_ip(4, 40)});
+    settle(0);
+    reg_check(REG_BINDINGS, 0, '1, "BINDINGS after an install and its retire");
+    table_install(mac, 12'(port_vlan(4)), 5'd4, 0, {96'h0, host_ip(4, 40)}, 32'hffff_ffff);
+    arm_injection(0, 3, 77);
+    table_retire(mac, 12'(port_vlan(4)), 5'd4, 0, {96'h0, host_ip(4, 40)});
+    unused = send_ipv4(4, 40, REASON_NO_BINDING);
+    settle(0);
+    drain_events("ecc double in an empty slot");
+    check_counters("ecc double in an empty slot");
+    reg_check(REG_BINDINGS, 0, '1, "BINDINGS after an uncorrectable word 0 in an empty slot");
     set_ctrl(CTRL_AGING | CTRL_SCRUB);
   endtask
 

@@ -3558,6 +3558,120 @@ module gesso_abi_tb;
     release_pkt_reset();
   endtask
 
+  // Back-to-back drops from an unbound host, cut by rst_pkt_n at several edges and core phases
+  task automatic pkt_reset_drop_counts();
+    int unused;
+    longint start;
+    set_trust(0);
+    for (int edge_count = 19; edge_count < 21; edge_count++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        start = accepted_headers;
+        for (int i = 0; i < 32; i++)
+          unused = send(abi_frames::ipv4_frame(5, port_vlan(5), host_mac(5, 50), host_ip(5, 50), 32'h0a63_0001, 6, 0,
+                                               114), REASON_NO_BINDING);
+        do begin
+          @(posedge clk_pkt);
+          #(1);
+        end while (accepted_headers == start);
+        wait_pkt(edge_count - 2);
+        pkt_reset_pulse(phase, 17 * pkt_period);
+        wait_link();
+        drain();
+        settle(0);
+        check_counters($sformatf("reset_pkt drops, edge %0d phase %0d", edge_count, phase));
+      end
+    end
+    set_trust(24'(1) << SERVER_PORT);
+  endtask
+
+  // rst_pkt_n for 17 cycles, half_cycles clk_pkt half periods after the frame's last beat is accepted
+  task automatic pkt_reset_after_last_beat(abi_frame frame, int expected_reason, int half_cycles,
+                                           output bit verdict_seen);
+    int tag;
+    tag = send(frame, expected_reason);
+    observed_reason[tag] = 6'h3f;
+    do begin
+      @(posedge clk_pkt);
+      #(1);
+    end while (!(in_flight.size() > 0 && in_flight[$].frame.tag == tag));
+    #(half_cycles * pkt_period / 2 + 149);
+    assert_pkt_reset();
+    #(17 * pkt_period);
+    release_pkt_reset();
+    wait_link();
+    drain();
+    settle(0);
+    verdict_seen = observed_reason[tag] != 6'h3f;
+  endtask
+
+  function automatic abi_frame long_request(int port, logic [47:0] mac, logic [31:0] address, logic [31:0] xid);
+    return abi_frames::dhcp_frame(port, port_vlan(port), mac, 0, DHCP_REQUEST, xid, mac, .has_requested(1),
+                                  .requested(address), .length(350));
+  endfunction
+
+  // A DHCP ACK, then a REQUEST, whose verdict may be lost to rst_pkt_n: their effects must go with the verdict
+  task automatic pkt_reset_dhcp_commits();
+    int unused;
+    int half_cycles;
+    bit seen;
+    string where;
+    logic [31:0] status;
+    logic [47:0] mac;
+    logic [31:0] address;
+    logic [31:0] xid;
+    logic [47:0] macs[3];
+    logic [31:0] addresses[3];
+    logic [31:0] xids[3];
+
+    // ACK. Spacings 0 to 3 cycles lose the verdict, 4.5 cycles lets the monitor sample it before the reset falls.
+    for (int spacing = 0; spacing < 5; spacing++) begin
+      half_cycles = spacing < 4 ? 2 * spacing : 9;
+      where = $sformatf("reset_pkt %0d.%0d cycles after an ACK", half_cycles / 2, 5 * (half_cycles % 2));
+      mac = host_mac(3, 30 + spacing);
+      address = host_ip(3, 30 + spacing);
+      xid = 32'hdc00_0000 + 32'(spacing);
+      unused = send(long_request(3, mac, address, xid), REASON_DHCP_CLIENT);
+      for (int i = 0; i < 12; i++) unused = send_ipv4(i % 8, 1, REASON_BOUND);
+      pkt_reset_after_last_beat(abi_frames::dhcp_frame(SERVER_PORT, port_vlan(3), SERVER_MAC, 1, DHCP_ACK, xid, mac, 0,
+                                                       address), REASON_DHCP_SERVER_OK, half_cycles, seen);
+      $display("%0t ps: %s, verdict %s", $time, where, seen ? "seen" : "lost");
+      drain_events(where);
+      table_command(TABLE_LOOKUP, mac, 12'(port_vlan(3)), 5'd3, 0, {96'h0, address}, 0, 0, 0, status);
+      checks++;
+      if (seen && !status[30]) fail($sformatf("%s: the ACK got its verdict, yet its binding is not found", where));
+      if (!seen && status[30]) fail($sformatf("%s: the ACK got no verdict, yet its binding is found", where));
+
+      // The transaction must still be open for a second ACK
+      if (!seen)
+        unused = send(abi_frames::dhcp_frame(SERVER_PORT, port_vlan(3), SERVER_MAC, 1, DHCP_ACK, xid, mac, 0, address),
+                      REASON_DHCP_SERVER_OK);
+      checkpoint({where, ", second ACK"});
+    end
+
+    // REQUEST, with both transactions of its port open, so that one it records replaces the older
+    for (int spacing = 0; spacing < 5; spacing++) begin
+      half_cycles = spacing < 4 ? 2 * spacing : 9;
+      where = $sformatf("reset_pkt %0d.%0d cycles after a REQUEST", half_cycles / 2, 5 * (half_cycles % 2));
+      for (int h = 0; h < 3; h++) begin
+        macs[h] = host_mac(4, 40 + 3 * spacing + h);
+        addresses[h] = host_ip(4, 40 + 3 * spacing + h);
+        xids[h] = 32'hdc10_0000 + 32'(3 * spacing + h);
+      end
+      for (int h = 0; h < 2; h++)
+        unused = send(long_request(4, macs[h], addresses[h], xids[h]), REASON_DHCP_CLIENT);
+      for (int i = 0; i < 12; i++) unused = send_ipv4(i % 8, 1, REASON_BOUND);
+      pkt_reset_after_last_beat(long_request(4, macs[2], addresses[2], xids[2]), REASON_DHCP_CLIENT, half_cycles,
+                                seen);
+      $display("%0t ps: %s, verdict %s", $time, where, seen ? "seen" : "lost");
+      for (int h = 2; h >= 0; h--) begin
+        unused = send(abi_frames::dhcp_frame(SERVER_PORT, port_vlan(4), SERVER_MAC, 1, DHCP_ACK, xids[h], macs[h], 0,
+                                             addresses[h]), REASON_DHCP_SERVER_OK);
+        send_idle(ACK_SPACING);
+      end
+      checkpoint({where, ", ACKs"});
+    end
+  endtask
+
   task automatic test_reset_pkt_apb();
     int unused;
     int length_ps;
@@ -3611,6 +3725,10 @@ module gesso_abi_tb;
     settle(0);
     clear_counters();
     checkpoint("reset_pkt dhcp cut");
+
+    // Headers discarded by rst_pkt_n after their verdict was decided in the core
+    pkt_reset_drop_counts();
+    pkt_reset_dhcp_commits();
 
     // APB reset alone, with events queued, an access in flight and traffic running
     for (int i = 0; i < 2; i++)

@@ -83,7 +83,9 @@ chains of run r18.
      - The phase-rule reason for the hold multicycle on the capture registers is false in shift mode.
      - medium
      - The multicycle is in the func SDC only; in shift those paths are repaired.
-     - Shift-mode timing of the first whole sign-off run (run r15b); the phase-0 assertion in every bench run
+     - Shift-mode timing of the first whole sign-off run (run r15b); the capture assertion in every bench run (the
+       capture enable is high only in the core cycle that begins at a clk_pkt edge), seen to fail on a phase decode
+       shifted by one core cycle (``make bench-phase-case``)
    * - N1
      - With ND learning on, one DAD NS from port 7 for an address bound to the host on port 5 installs a binding at
        once, so port 7 can then send from that address.

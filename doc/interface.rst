@@ -368,7 +368,7 @@ order:
 Learn versus check: a write to the table is seen by every header whose check compare comes in the core cycle after
 the write was decided, or later. An ACK's install is decided a few clk_pkt cycles after the ACK itself, because the
 transaction search, the learn queue and the learn read come first. With an empty learn queue and no relocation, a
-header whose last beat is accepted 8 clk_pkt cycles or more after the ACK's last beat (3 x WAYS + 6 while AGING or
+header whose last beat is accepted 9 clk_pkt cycles or more after the ACK's last beat (3 x WAYS + 7 while AGING or
 SCRUB is on, because a walk step in progress finishes first) is checked against the new binding. For a header of the
 same host accepted earlier, the order is free. A retire behaves alike.
 
@@ -703,7 +703,7 @@ rst_apb_n. The specification derives them.
    * - rst_pkt_n
      - hdr_ready is 0, headers in flight are forgotten and get no verdict.
      - The core discards captured beats and headers in flight: no verdict, no learn and no transaction come from
-       them. A frame cut by the reset is never joined to the next one. Bindings and registers are kept.
+       them, and they are not counted. A header whose verdict left before the reset has all its effects. A frame cut by the reset is never joined to the next one. Bindings and registers are kept.
    * - rst_apb_n
      - APB interface, IRQ_ENABLE and the queue's read side return to reset.
      - The event queue is emptied. An access that was in flight to the core is abandoned. Core registers are kept.

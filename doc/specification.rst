@@ -54,7 +54,10 @@ A beat (1,024 bits of data, 64 of metadata, valid, last and a first-beat bit) is
 edge and taken by clock-gated clk_core registers at the end of phase 0, one core cycle after the clk_pkt edge that
 launched it. The core never loads them on the edge that launches them, so the same-edge hold check on these registers
 is false, and the func SDC relaxes it with ``set_multicycle_path -hold 1`` on exactly these register groups. An
-assertion in the transfer unit, which every bench run evaluates, shows that the capture enable is high only in phase 0.
+assertion in the transfer unit, which every bench run evaluates, shows that the capture enable is high only in the core
+cycle in which the toggle differs from its last core sample, which is the cycle that begins at a clk_pkt edge. It ties
+the capture to the clocks rather than to the phase decode, and it fails on a decode shifted by one core cycle (``make
+bench-phase-case``).
 In shift the clock gates pass every edge and the reason does not hold, so those paths are repaired like any other.
 Setup stays single-cycle (853 ps). The verdict goes back the same way: its clk_core register changes only at the end
 of phase 1, and the clk_pkt output register takes it at the next clk_pkt edge, two core cycles later.
@@ -104,6 +107,12 @@ Cycle numbers count clk_core cycles from the clk_pkt edge E that accepts the hea
    * - E+12
      - 0
      - Verdict in the clk_pkt output register
+   * - E+13
+     - 1
+     - Commit, if the verdict left: transaction record or free, ND commit, verdict counts
+   * - E+14
+     - 2
+     - Learn request of an ACK, NAK, DECLINE or RELEASE
 
 The verdict therefore leaves 4 clk_pkt cycles after the last beat, against the requirement of 7, and the ingress
 buffer's depth of 7 is never reached. The DHCP option walker has the six core cycles between the capture and the
@@ -192,7 +201,10 @@ the next cycle, and an empty bucket turns the verdict into RATE_LIMIT in the cyc
 a bucket's read-modify-write fits one clk_pkt cycle. The transaction table compares 16 entries per cycle on xid,
 chaddr and VLAN, so every header has its full match vector within its own clk_pkt cycle and back-to-back ACKs need no
 queue. At issue + 6 the check result and the DHCP options arrive, the final reason is registered, and the verdict
-leaves at issue + 7. Records, frees and learn requests follow in the next two cycles. Each bucket stores the refill
+leaves at issue + 7. Records, frees, ND commits, learn requests and the verdict counts wait in a commit register until
+the clk_pkt side shows that the verdict left its output register (issue + 10), so a header whose verdict rst_pkt_n
+stops has no effect at all. The transaction compare (issue + 7 to + 9) and the ND compare (issue + 8) run just ahead of
+that commit, so every table still sees the headers in order. Each bucket stores the refill
 count at which it will be full again, so a refill touches no bucket, and a sweep in the free cycles keeps the 9-bit
 counts from aliasing.
 

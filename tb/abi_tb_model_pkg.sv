@@ -19,7 +19,7 @@ package abi_tb_model_pkg;
 `endif
   localparam int EVENT_SLOTS = 64;
   // clk_pkt cycles from an ACK's last beat after which a header's check sees the binding it installs
-  localparam int LEARN_VISIBLE_CYCLES = 8;
+  localparam int LEARN_VISIBLE_CYCLES = 9;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam longint DEFAULT_TICK = 64'd1171875000;
 
@@ -608,9 +608,7 @@ package abi_tb_model_pkg;
       end
       push_event(record);
       count(COUNT_ECC_FATAL);
-      if (entries[i].retired) begin
-        bindings_slack++;
-      end else begin
+      if (!entries[i].retired) begin
         entries[i].retired = 1;
         entries[i].out_low = t_low;
         entries[i].out_high = t_high + LEARN_SETTLE;

@@ -2182,7 +2182,7 @@ module gesso_abi_tb;
   endtask
 
   // A release and two renewals whose learn requests queue behind a walk of two moves or more. A header of the new
-  // key accepted 8 clk_pkt cycles or more after its ACK would see the binding without relocation, so NO_BINDING for
+  // key accepted 9 clk_pkt cycles or more after its ACK would see the binding without relocation, so NO_BINDING for
   // the header right behind the three requests shows that the walk still runs after they were decided.
   task automatic relocation_with_requests();
     host_t hosts[$];

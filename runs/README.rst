@@ -13,7 +13,9 @@ by side (1_synth.odb missing at the floorplan); the flow's make now runs them on
 
 The RTL was frozen at commit 79ce41f, the RTL of runs r08 to r18. A later RTL change is recorded here with the report,
 review finding or failing test that called for it: run r21 (the option walker's constant register bits, from the
-rtl check of run r18).
+rtl check of run r18), and commit c50d2ae (effects of headers that rst_pkt_n discards, BINDINGS after an
+uncorrectable word in an empty slot, and the capture assertion; failing bench checks in runs reset_pkt_apb and ecc
+and a failing case for the assertion, runs r46 and r47).
 
 .. list-table::
    :header-rows: 1

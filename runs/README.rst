@@ -496,3 +496,24 @@ and a failing case for the assertion, runs r46 and r47).
      - as run r38
      - as run r38
      - r45_released_rebuild_route_stages.rst
+   * - r46
+     - gesso_abi on the RTL of commit c50d2ae: ``make final`` from an empty build folder on a clean checkout, then
+       ``make signoff``: SIGNOFF PASS (28 checks), our checks pass
+     - 3
+     - 87,758 synthesized; 91,788 placed
+     - +2.2 / 0 (sign-off, SS)
+     - +6.0 (sign-off)
+     - 0
+     - 0; sign-off drc passes
+     - 17,919.9 (sign-off); hold cells 3.87%
+     - r46_w3_repaired_rtl.rst
+   * - r47
+     - gesso_abi_w4 on the RTL of commit c50d2ae, CLOCK_PKT_OFFSET = -15: stopped in the global-route stage
+     - 4
+     - 94,009 synthesized
+     - -32.1 at the global route
+     -
+     - 0
+     -
+     -
+     - r47_w4_repaired_rtl.rst

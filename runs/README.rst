@@ -508,10 +508,10 @@ and a failing case for the assertion, runs r46 and r47).
      - 17,919.9 (sign-off); hold cells 3.87%
      - r46_w3_repaired_rtl.rst
    * - r47
-     - gesso_abi_w4 on the RTL of commit c50d2ae, CLOCK_PKT_OFFSET = -15: stopped in the global-route stage
+     - gesso_abi_w4 on the RTL of commit c50d2ae, CLOCK_PKT_OFFSET = -15: stopped after the global-route stage
      - 4
      - 94,009 synthesized
-     - -32.1 at the global route
+     - +9.2 / 0 at the global route
      -
      - 0
      -

@@ -50,7 +50,10 @@ The sign-off command gives SIGNOFF PASS with 28 checks passing, and our own scri
 
 The detailed route ended with no violation (47 min on 7 threads, 20.5 GB), and the corner patcher found no corner item
 between two nets on M2 and M3. The sign-off's mutants check drew a new set on the changed RTL: survivors 9, 18 and 29
-(all logic) and 94 (control), within the bars. Not run here: the hand-off views (``make handoff``) and ``--release``.
+(all logic) and 94 (control), within the bars. ``make handoff handoff-check NUM_CORES=7`` on the same build (checkout
+at 358b1b7) made the hand-off views and passed: LEF PASS, Liberty PASS, 32 of 32 scan ports with arcs in the SS and FF
+shift models, and the models within 0.46 ps of the layout on the sampled arcs. The views in doc/integration.rst are
+still run r38's figures. Not run here: ``signoff run --release``.
 
 Bench on the repaired RTL
 -------------------------

@@ -33,3 +33,6 @@ began.
 
 Not done: detailed route, repair, GDS, sign-off and our checks. The next run continues from the saved global-route
 stage if the build folder survives, else it repeats the build.
+
+The same checkout's ``make final LEVEL=gesso_abi_w4 NUM_CORES=7`` was started again at 04:58, kept every stage up to the
+global route by its key and began the detailed route; its outcome is not recorded here.

@@ -246,6 +246,9 @@ A binding is 256 bits, two 128-bit words, each a (128,120) SEC-DED codeword.
    * - 0
      - 109:102
      - Address bits 127:120
+   * - 0
+     - 112:110
+     - Copies of Valid
    * - 1
      - 119:0
      - Address bits 119:0 (IPv4 in 31:0)
@@ -255,6 +258,10 @@ in 127. Data bit j takes Hamming position p(j), the (j+1)-th integer from 3 upwa
 bit k is the XOR of the data bits whose position has bit k set, and the parity bit makes the XOR of all 128 bits zero.
 A non-zero syndrome with wrong parity is a single error at the syndrome's position; a non-zero syndrome with right
 parity is a double error. A word of all zeros is a valid codeword, which the initialization relies on.
+
+Every clear writes the all-zero word, and with its valid bit and the three copies a binding's word 0 codeword has at
+least six ones. The table read therefore takes an uncorrectable word 0 with at most two ones for an empty slot, and
+any other for a slot that held a binding, so the clear of that slot changes BINDINGS only in the second case.
 
 The 32-bit expiry counts seconds from the core reset, which the lease clock cannot wrap in service (136 years). A lease
 of 2^31 s or more, and the infinite lease, are stored as static.

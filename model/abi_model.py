@@ -167,7 +167,7 @@ class Binding:
     def words(self):
         mac, vlan, port = key_fields(self.key)
         word0 = (1 | self.static << 1 | self.family << 2 | self.origin << 3 | port << 5 | vlan << 10
-                 | mac << 22 | self.expiry << 70 | (self.address >> 120) << 102)
+                 | mac << 22 | self.expiry << 70 | (self.address >> 120) << 102 | 0b111 << 110)
         word1 = self.address & ecc.DATA_MASK
         return word0, word1
 
@@ -192,6 +192,14 @@ class LearnResult:
 
 
 @functools.lru_cache(maxsize=None)
+def _held_binding(word0):
+    """Whether a slot held a binding, from its stored word 0: a binding's codeword has at least six ones."""
+    data, status, _ = ecc.decode(word0)
+    if status == ecc.UNCORRECTABLE:
+        return word0.bit_count() > 2
+    return bool(data & 1)
+
+
 def _byte_tables(way):
     """XOR of the hash rows for every value of each key byte."""
     rows = hash_matrix(way)
@@ -280,7 +288,7 @@ class BindingTable:
         results = [ecc.decode(code) for code in codes]
         fatal = [status == ecc.UNCORRECTABLE for _, status, _ in results]
         if any(fatal):
-            self.write(way, index, None, previous_valid=bool(codes[0] & 1))
+            self.write(way, index, None, previous_valid=_held_binding(codes[0]))
             self.on_ecc_error(way, index, fatal[1])
             return None, False
 

@@ -231,6 +231,7 @@ module abi_learn_engine #(
     request_binding.word0.family = request.family;
     request_binding.word0.is_static = is_static;
     request_binding.word0.valid = 1'b1;
+    request_binding.word0.valid_copy = '1;
   end
 
   assign compare_family = request.family;

@@ -91,8 +91,11 @@ package abi_pkg;
     logic [4:0]  port;
   } abi_key_t;
 
+  // A binding's word 0 keeps three copies of its valid bit, so that its codeword has at least six ones and a double
+  // error leaves it at least four ones away from the all-zero word of an empty slot.
   typedef struct packed {
-    logic [9:0]  zero;
+    logic [6:0]  zero;
+    logic [2:0]  valid_copy;
     logic [7:0]  addr_high;
     logic [31:0] expiry;
     logic [47:0] mac;

@@ -35,7 +35,9 @@ module abi_table_read (
 
   // Empty slot
   // A slot whose word 0 is uncorrectable held no binding if that codeword lies within two bit flips of the
-  // all-zero word that every clear writes. Its valid bit alone would miscount whenever a flip hits it.
+  // all-zero word that every clear writes. A binding's word 0 has at least six ones (its valid bit and the three
+  // copies, Binding words), so it keeps at least four after a double error. Its valid bit alone would miscount
+  // whenever a flip hits it.
   function automatic logic at_most_two_ones(input logic [127:0] word);
     logic [127:0] one;
     logic [127:0] two;

@@ -19,6 +19,13 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_w4.tcl
 export CLOCK_TRUNK_CENTRE = leaves
 export CLOCK_TRUNK_GAPS = 1
 
+# Trunk buffers on the M5 strap pairs (flow/clock_trunk_straps.tcl). Run r47's
+# worst static drop, 2.01%, was a trunk buffer at a row end beside a macro. On
+# run r47's placement with the same trees, the worst trunk buffer's drop went
+# from 14.2 to 10.1 mV in a static analysis with the tool's default activity.
+export CLOCK_TREE_TCL = $(FLOW_SCRIPTS)/clock_trunk_straps.tcl
+export CLOCK_TREE_BASE_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+
 # clk_pkt's root delay aims 15 ps below its prediction. At -40 (run r44) clk_pkt
 # took three delay buffers and its earliest rising edge came 76 ps before run r41's
 # (no offset, six buffers): the pair met 80 ps at SS but missed it on the falling

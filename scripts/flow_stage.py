@@ -37,6 +37,7 @@ MOVED = {
     "SCAN_RESTITCH_TCL": ["cts"],
     "CLOCK_STAGE_TCL": ["cts"],
     "CLOCK_TREE_TCL": ["cts"],
+    "CLOCK_TREE_BASE_TCL": ["cts"],
     "CLOCK_REPAIR_TCL": ["cts"],
     "CLOCK_TRUNK_CENTRE": ["cts"],
     "CLOCK_TRUNK_GAPS": ["cts"],

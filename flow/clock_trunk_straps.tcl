@@ -1,0 +1,116 @@
+# Clock trees, with the trunk buffers moved onto the M5 supply straps
+#
+# A BUFx24 trunk buffer draws the largest switching current of any cell, and
+# the M1 and M2 rails carry it to the nearest M5 strap. Where the buffer's
+# centre falls in a macro, the legalizer leaves it at the end of a row beside
+# that macro, up to two strap pitches from a strap. In run r47 that put
+# clk_core_trunk_3_2_5 at the sign-off's worst static drop (2.01% of VDD, 14 mV,
+# at the west end of a bank channel row); the next buffers on that list sat at
+# row ends too. Each trunk buffer is centred on the nearest VDD and VSS
+# strap pair in a row that has room for it, and fixed (FIRM) there before the
+# other cells are legalized around it.
+
+source $::env(CLOCK_TREE_BASE_TCL)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Strap pairs: the centre between each vertical VDD strap on M5 and the VSS strap beside it
+proc strap_centres {net_name} {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box getDY] <= [$box getDX]} continue
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  return [lsort -integer -unique $centres]
+}
+
+set vdd_straps [strap_centres VDD]
+set vss_straps [strap_centres VSS]
+set pair_centres {}
+foreach vdd $vdd_straps {
+  foreach vss $vss_straps {
+    if {abs($vss - $vdd) < $dbu / 2} {
+      lappend pair_centres [expr {($vdd + $vss) / 2}]
+    }
+  }
+}
+if {[llength $pair_centres] == 0} {
+  utl::error FLW 920 "No M5 strap pairs found for the clock trunk buffers"
+}
+
+# Rows, and the fixed cells (tap and end cells) in each
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+}
+array set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+  set box [$inst getBBox]
+  lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+
+proc free_span {y x0 x1} {
+  global taken
+  if {![info exists taken($y)]} {
+    return 1
+  }
+  foreach span $taken($y) {
+    lassign $span a b
+    if {$x0 < $b && $a < $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Trunk buffers, each at the nearest free strap site within 40 um
+# A site must leave a micron of row on both sides, so the rails reach the
+# buffer from the strap on either hand.
+set reach [expr {40 * $dbu}]
+set margin [expr {1 * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match *_trunk* [$inst getName]]} continue
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] want_x want_y
+  set centres [lmap centre $pair_centres {expr {abs($centre - $want_x) <= $reach + $width ? $centre : [continue]}}]
+  set best {}
+  set best_cost 0
+  foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1 site orient
+    if {$ry1 - $ry0 != $height} continue
+    set dy [expr {abs($ry0 - $want_y)}]
+    if {$dy > $reach} continue
+    foreach centre $centres {
+      set x [expr {$rx0 + round(double($centre - $width / 2 - $rx0) / $site) * $site}]
+      set dx [expr {abs($x + $width / 2 - $want_x)}]
+      if {$dx > $reach} continue
+      if {$x < $rx0 + $margin || $x + $width > $rx1 - $margin} continue
+      if {![free_span $ry0 $x [expr {$x + $width}]]} continue
+      set cost [expr {$dx + $dy}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $x $ry0 $orient]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 921 "No strap site within 40 um for [$inst getName]; the legalizer places it"
+    continue
+  }
+  lassign $best x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend taken($y) [list $x [expr {$x + $width}]]
+  incr moved
+}
+puts "Clock trunk buffers: $moved placed on strap pairs"

@@ -3232,6 +3232,30 @@ module gesso_abi_tb;
     drain_events("ecc double in an empty slot");
     check_counters("ecc double in an empty slot");
     reg_check(REG_BINDINGS, 0, '1, "BINDINGS after an uncorrectable word 0 in an empty slot");
+
+    // Double error in a binding with a zero key, zero expiry and software origin
+    // With a zero key and expiry, word 0 has few ones, and two flips can bring it near the all-zero word of an empty slot.
+    core_reset_pulse(0, 20 * pkt_period, 0);
+    wait_link();
+    set_ctrl(0);
+    table_install(48'h0, 12'h0, 5'd0, 0, {96'h0, host_ip(0, 41)}, 0);
+    table_retire(48'h0, 12'h0, 5'd0, 0, {96'h0, host_ip(0, 41)});
+    settle(0);
+    reg_check(REG_BINDINGS, 0, '1, "BINDINGS after a zero-key install and its retire");
+    arm_injection(0, 0, 4);
+    table_install(48'h0, 12'h0, 5'd0, 0, {96'h0, host_ip(0, 41)}, 0);
+    settle(0);
+    reg_check(REG_SECONDS, 0, '1, "SECONDS at the zero-key install");
+    reg_check(REG_BINDINGS, 1, '1, "BINDINGS after a zero-key install with a double error");
+    unused = send(abi_frames::ipv4_frame(0, 0, 48'h0, host_ip(0, 41), 32'h0a63_0001), REASON_NO_BINDING);
+    settle(0);
+    drain_events("ecc double in a zero-key binding");
+    check_counters("ecc double in a zero-key binding");
+    reg_check(REG_BINDINGS, 0, '1, "BINDINGS after an uncorrectable zero-key binding");
+    unused = send(abi_frames::ipv4_frame(0, 0, 48'h0, host_ip(0, 41), 32'h0a63_0001), REASON_NO_BINDING);
+    settle(0);
+    checkpoint("ecc double in a zero-key binding, read again");
+    reg_check(REG_BINDINGS, 0, '1, "BINDINGS after a second read of the cleared zero-key slot");
     set_ctrl(CTRL_AGING | CTRL_SCRUB);
   endtask
 

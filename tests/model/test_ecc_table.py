@@ -110,3 +110,53 @@ def test_injection_waits_for_the_next_write(model):
     assert model.read(m.REG_INJECT) & 1 == 0
     model.header(ipv4(HOST, ADDRESS + 1), PORT, VLAN)
     assert model.read(m.REG_CNT_ECC_CORRECTED) == 1
+
+
+ZERO_KEY = m.make_key(0, 0, 0)
+
+
+def zero_key_command(model, op, address):
+    for register in (m.REG_TBL_MAC_LO, m.REG_TBL_MAC_HI, m.REG_TBL_KEY, m.REG_TBL_LEASE):
+        model.apb_write(register, 0)
+    for word in range(4):
+        model.apb_write(m.REG_TBL_ADDR0 + 4 * word, address >> 32 * word & m.MASK32)
+    model.apb_write(m.REG_TBL_CMD, op)
+
+
+def check_zero_key(model):
+    return model.header(ipv4(0, ADDRESS), 0, 0).reason
+
+
+def test_double_error_in_a_zero_key_software_binding(model):
+    model.apb_write(m.REG_CTRL, 0)
+    zero_key_command(model, m.TABLE_INSTALL, ADDRESS)
+    zero_key_command(model, m.TABLE_RETIRE, ADDRESS)
+    assert model.read(m.REG_BINDINGS) == 0
+
+    model.apb_write(m.REG_INJECT, inject_value(0, 0, 4))
+    zero_key_command(model, m.TABLE_INSTALL, ADDRESS)
+    assert model.read(m.REG_SECONDS) == 0
+    assert model.read(m.REG_BINDINGS) == 1
+    model.events()
+    index = model.table.indices(ZERO_KEY)[0]
+
+    assert check_zero_key(model) == m.REASON_NO_BINDING
+    assert model.events() == [m.Event(m.EVENT_ECC_ERROR, address=index)]
+    assert model.read(m.REG_CNT_ECC_UNCORRECTABLE) == 1
+    assert model.read(m.REG_BINDINGS) == 0
+    assert check_zero_key(model) == m.REASON_NO_BINDING
+    assert model.events() == []
+    assert model.read(m.REG_BINDINGS) == 0
+
+
+def test_double_error_in_a_zero_key_nd_binding(model):
+    model.apb_write(m.REG_CTRL, 0)
+    model.apb_write(m.REG_INJECT, inject_value(0, 0, 3))
+    model.learn(ZERO_KEY, 0, ADDRESS, 0, m.ORIGIN_ND)
+    assert model.read(m.REG_BINDINGS) == 1
+    model.events()
+
+    assert check_zero_key(model) == m.REASON_NO_BINDING
+    assert [event.event_type for event in model.events()] == [m.EVENT_ECC_ERROR]
+    assert model.read(m.REG_CNT_ECC_UNCORRECTABLE) == 1
+    assert model.read(m.REG_BINDINGS) == 0

@@ -191,7 +191,6 @@ class LearnResult:
     binding: Binding
 
 
-@functools.lru_cache(maxsize=None)
 def _held_binding(word0):
     """Whether a slot held a binding, from its stored word 0: a binding's codeword has at least six ones."""
     data, status, _ = ecc.decode(word0)
@@ -200,6 +199,7 @@ def _held_binding(word0):
     return bool(data & 1)
 
 
+@functools.lru_cache(maxsize=None)
 def _byte_tables(way):
     """XOR of the hash rows for every value of each key byte."""
     rows = hash_matrix(way)

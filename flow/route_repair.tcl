@@ -139,6 +139,73 @@ if {[info exists ::env(ROUTE_REPAIR_ROUTING)] && $::env(ROUTE_REPAIR_ROUTING)} {
     }
   }
   puts "Route repair: [dict size $drivers] drivers of nets over the slew limit"
+
+  # Hold
+  # The hold repair after the global route can stop at its buffer limit and
+  # leave a few endpoints short (run r47: three header inputs and the core
+  # reset, 0.9 to 3.4 ps at sign-off). Their data paths take slower threshold
+  # voltages, SL to L and L to R, one cell at a time from the endpoint back. A
+  # swap is kept only while the slow corner's setup stays above 2 ps, or above
+  # its worst slack if that is lower, and no new slew violation appears.
+  set hold_margin 1.5
+  set setup_floor [expr {min(2.0, [sta::worst_slack_scene [sta::find_scene slow] max] * 1e12)}]
+  proc slower_master {name} {
+    if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
+      return [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+      return [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    }
+    return NULL
+  }
+  proc slew_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -format end
+    return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  }
+  proc hold_slack {endpoint} {
+    set paths [find_timing_paths -path_delay min -to $endpoint -group_path_count 100]
+    if {[llength $paths] == 0} {
+      error "Route repair: no hold path ends at $endpoint"
+    }
+    return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+  }
+  # A swap invalidates the paths that OpenSTA handed out, so each endpoint and
+  # the cells of its path are taken down by name first.
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[regexp {DFF|SDF|DLL|DHL|ICG} [[$inst getMaster] getName]]} continue
+      if {[dict exists $drivers [$inst getName]]} continue
+      lappend cells $inst
+    }
+    lappend short [list [get_full_name [get_property $path endpoint]] $cells]
+  }
+  set slew_before [slew_violations]
+  set hold_swapped 0
+  foreach item $short {
+    lassign $item endpoint cells
+    foreach inst $cells {
+      while {[hold_slack $endpoint] < $hold_margin} {
+        set original [$inst getMaster]
+        set master [slower_master [$original getName]]
+        if {$master eq "NULL"} break
+        $inst swapMaster $master
+        if {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 < $setup_floor ||
+            [slew_violations] > $slew_before} {
+          $inst swapMaster $original
+          break
+        }
+        incr hold_swapped
+      }
+    }
+    puts [format "Route repair: hold at %s %.1f ps" $endpoint [hold_slack $endpoint]]
+  }
+  puts "Route repair: $hold_swapped threshold-voltage swaps for hold"
   report_state "after repair, before the swaps are made on the routed database"
 
   set swaps [open $results/5_2_repair_swaps.txt w]

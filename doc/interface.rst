@@ -703,7 +703,7 @@ rst_apb_n. The specification derives them.
    * - rst_pkt_n
      - hdr_ready is 0, headers in flight are forgotten and get no verdict.
      - The core discards captured beats and headers in flight: no verdict, no learn and no transaction come from
-       them, and they are not counted. A header whose verdict left before the reset has all its effects. A frame cut by the reset is never joined to the next one. Bindings and registers are kept.
+       them, and they are not counted. A discarded header may already have taken its rate token. A header whose verdict left before the reset has all its effects. A frame cut by the reset is never joined to the next one. Bindings and registers are kept.
    * - rst_apb_n
      - APB interface, IRQ_ENABLE and the queue's read side return to reset.
      - The event queue is emptied. An access that was in flight to the core is abandoned. Core registers are kept.

@@ -203,7 +203,7 @@ chaddr and VLAN, so every header has its full match vector within its own clk_pk
 queue. At issue + 6 the check result and the DHCP options arrive, the final reason is registered, and the verdict
 leaves at issue + 7. Records, frees, ND commits, learn requests and the verdict counts wait in a commit register until
 the clk_pkt side shows that the verdict left its output register (issue + 10), so a header whose verdict rst_pkt_n
-stops has no effect at all. The transaction compare (issue + 7 to + 9) and the ND compare (issue + 8) run just ahead of
+stops has no other effect; a token that it took from its bucket stays taken. The transaction compare (issue + 7 to + 9) and the ND compare (issue + 8) run just ahead of
 that commit, so every table still sees the headers in order. Each bucket stores the refill
 count at which it will be full again, so a refill touches no bucket, and a sweep in the free cycles keeps the 9-bit
 counts from aliasing.

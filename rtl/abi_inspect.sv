@@ -3,7 +3,7 @@
 // registers, each held for one clk_pkt cycle (issue to +3, +3 to +6, +6 to +9), so three headers are in flight
 // and every table sees them strictly in order. The verdict leaves at issue + 7. Records, frees, ND commits,
 // learn requests and counts wait one clk_pkt cycle more in a commit register, until the front end shows that
-// the verdict left, so a header whose verdict rst_pkt_n discards has no effect.
+// the verdict left, so a header whose verdict rst_pkt_n discards has no effect beyond the token it took.
 module abi_inspect (
   input  logic clk,
   input  logic rst,

@@ -508,12 +508,13 @@ and a failing case for the assertion, runs r46 and r47).
      - 17,919.9 (sign-off); hold cells 3.87%
      - r46_w3_repaired_rtl.rst
    * - r47
-     - gesso_abi_w4 on the RTL of commit c50d2ae, CLOCK_PKT_OFFSET = -15: stopped after the global-route stage
+     - gesso_abi_w4 on the RTL of commit c50d2ae, CLOCK_PKT_OFFSET = -15: sign-off fails (hold, static drop 2.01%),
+       clock check 13 misses
      - 4
      - 94,009 synthesized
-     - +9.2 / 0 at the global route
-     -
+     - +2.5 / 0 (sign-off)
+     - -3.4 (sign-off)
      - 0
-     -
+     - 0; sign-off drc passes
      -
      - r47_w4_repaired_rtl.rst

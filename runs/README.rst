@@ -15,7 +15,9 @@ The RTL was frozen at commit 79ce41f, the RTL of runs r08 to r18. A later RTL ch
 review finding or failing test that called for it: run r21 (the option walker's constant register bits, from the
 rtl check of run r18), and commit c50d2ae (effects of headers that rst_pkt_n discards, BINDINGS after an
 uncorrectable word in an empty slot, and the capture assertion; failing bench checks in runs reset_pkt_apb and ecc
-and a failing case for the assertion, runs r46 and r47).
+and a failing case for the assertion, runs r46 and r47), and commit 0978d6e (three copies of the valid bit in word 0,
+so that BINDINGS counts the clear of a binding whose word 0 has few ones after a double error; failing checks in bench
+run ecc and in the model tests, runs r48 and r49).
 
 .. list-table::
    :header-rows: 1

@@ -48,19 +48,19 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
 }
-array set taken {}
+array set strap_taken {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
   set box [$inst getBBox]
-  lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+  lappend strap_taken([$box yMin]) [list [$box xMin] [$box xMax]]
 }
 
 proc free_span {y x0 x1} {
-  global taken
-  if {![info exists taken($y)]} {
+  global strap_taken
+  if {![info exists strap_taken($y)]} {
     return 1
   }
-  foreach span $taken($y) {
+  foreach span $strap_taken($y) {
     lassign $span a b
     if {$x0 < $b && $a < $x1} {
       return 0
@@ -110,7 +110,10 @@ foreach inst [$block getInsts] {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  lappend taken($y) [list $x [expr {$x + $width}]]
+  lappend strap_taken($y) [list $x [expr {$x + $width}]]
   incr moved
 }
 puts "Clock trunk buffers: $moved placed on strap pairs"
+
+# The clock stage's later scripts share this scope
+unset strap_taken rows pair_centres vdd_straps vss_straps reach margin moved

@@ -1773,7 +1773,9 @@ module gesso_abi_tb;
     checkpoint("trusted port");
 
     // Frames of a host from the cycle after its ACK on, and after its RELEASE
-    for (int gap = 0; gap < 6; gap++) begin
+    // Aging and scrub are off, so that the bound of LEARN_VISIBLE_CYCLES holds
+    set_ctrl(0);
+    for (int gap = 0; gap < 9; gap++) begin
       mac = host_mac(10, 20 + gap);
       address = host_ip(10, 20 + gap);
       unused = send(abi_frames::dhcp_frame(10, 110, mac, 0, DHCP_REQUEST, 32'h9a00_0000 + 32'(gap), mac, 0, 0, 1,
@@ -1792,10 +1794,16 @@ module gesso_abi_tb;
       unused = send(abi_frames::dhcp_frame(10, 110, mac, 0, DHCP_RELEASE, 32'h9b00_0000 + 32'(gap), mac, address),
                     REASON_DHCP_CLIENT);
       send_idle(gap);
-      for (int i = 0; i < 3; i++) unused = send(abi_frames::ipv4_frame(10, 110, mac, address, 32'h0a63_0001));
+      for (int i = 0; i < 3; i++) begin
+        if (gap + 1 + i >= LEARN_VISIBLE_CYCLES)
+          unused = send(abi_frames::ipv4_frame(10, 110, mac, address, 32'h0a63_0001), REASON_NO_BINDING);
+        else
+          unused = send(abi_frames::ipv4_frame(10, 110, mac, address, 32'h0a63_0001));
+      end
       send_idle(20);
     end
     checkpoint("learn against check");
+    set_ctrl(CTRL_AGING | CTRL_SCRUB);
   endtask
 
   // Relocation

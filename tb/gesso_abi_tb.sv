@@ -3080,6 +3080,8 @@ module gesso_abi_tb;
   task automatic test_ecc();
     int unused;
     logic [47:0] mac;
+    host_t holder;
+    host_t neighbour;
 
     set_trust(24'(1) << SERVER_PORT);
     bind_hosts(1, 2, 1, 1);
@@ -3240,6 +3242,21 @@ module gesso_abi_tb;
     drain_events("ecc double in an empty slot");
     check_counters("ecc double in an empty slot");
     reg_check(REG_BINDINGS, 0, '1, "BINDINGS after an uncorrectable word 0 in an empty slot");
+
+    // Install beside a slot that a check has cleared
+    // The header above cleared H's way 0 slot, and H is bound there again. Another host's install then writes its
+    // own way 0 slot while H's headers go in every cycle, so that some of them are compared while that write waits
+    // in the forward buffer. None of them may take it for H's slot.
+    table_install(mac, 12'(port_vlan(4)), 5'd4, 0, {96'h0, host_ip(4, 40)}, 32'hffff_ffff);
+    set_trust(24'(1) << SERVER_PORT);
+    holder = '{mac: mac, port: 4, vlan: port_vlan(4)};
+    neighbour = '{mac: host_mac(5, 40), port: 5, vlan: port_vlan(5)};
+    for (int host = 41; slot_index(neighbour, 0) == slot_index(holder, 0); host++) neighbour.mac = host_mac(5, host);
+    dhcp_request(5, port_vlan(5), neighbour.mac, host_ip(5, 40), 32'hecc2_0001);
+    for (int i = 0; i < 16; i++) unused = send_ipv4(4, 40, REASON_BOUND);
+    settle(0);
+    void'(send(abi_frames::ipv4_frame(5, port_vlan(5), neighbour.mac, host_ip(5, 40), 32'h0a63_0001), REASON_BOUND));
+    checkpoint("ecc install beside a cleared slot");
 
     // Double error in a binding with a zero key, zero expiry and software origin
     // With a zero key and expiry, word 0 has few ones, and two flips can bring it near the all-zero word of an empty slot.

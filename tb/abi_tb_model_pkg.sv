@@ -322,7 +322,6 @@ package abi_tb_model_pkg;
       end
     endfunction
 
-`ifdef GESSO_ABI_W4
     // A TICK_DIV value below the running count ticks at once and restarts the count, so that a short pulse of
     // such a value adds exactly one second
     function void second_pulse(longint t);
@@ -331,7 +330,6 @@ package abi_tb_model_pkg;
       anchor_seconds_high++;
     endfunction
 
-`endif
     function void seconds_range(longint t, output longint low, output longint high);
       longint elapsed;
       elapsed = t - anchor_time;

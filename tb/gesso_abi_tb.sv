@@ -1834,10 +1834,10 @@ module gesso_abi_tb;
     return host;
   endfunction
 
-`ifdef GESSO_ABI_W4
   // A host whose slot in each way of the mask is the given index. Three ways or more are beyond the search in
-  // colliding_mac, so MAC bits 39:0 are solved by elimination over the hash rows. Note that the indices of all four
-  // ways carry only 32 independent bits, so four ways can be met only where the indices are another key's own.
+  // colliding_mac, so MAC bits 39:0 are solved by elimination over the hash rows. Note that at WAYS = 4 the indices
+  // of all four ways carry only 32 independent bits, so four ways can be met only where the indices are another
+  // key's own.
   function automatic host_t solved_host(int port, int vlan, logic [8:0] indices[WAYS], logic [WAYS-1:0] ways);
     host_t host;
     logic [9*WAYS-1:0] rows[9*WAYS];
@@ -1904,7 +1904,6 @@ module gesso_abi_tb;
       if (ways[w] && slot_index(host, w) != indices[w]) fail("no MAC lands on the wanted slots");
     return host;
   endfunction
-`endif
 
   function automatic logic [8:0] slot_index(host_t host, int way);
     return model.hash.index(host.mac, 12'(host.vlan), 5'(host.port), way);
@@ -1945,13 +1944,11 @@ module gesso_abi_tb;
 
   // After the walk the model no longer knows where the moved bindings are, so the case retires every one of its
   // bindings and the model's slots are exact again.
-  task automatic release_all(host_t hosts[$], logic [31:0] addresses[$]);
+  task automatic release_all(host_t hosts[$], logic [31:0] addresses[$], bit spaced = 0);
     foreach (hosts[i]) begin
       release_address(hosts[i], addresses[i]);
-`ifdef GESSO_ABI_W4
-      // The longer lists at four ways would overrun the four-entry learn queue, so the releases are spaced
-      send_idle(4);
-`endif
+      // Long lists would overrun the four-entry learn queue, so their releases are spaced. At four ways every list is.
+      if (spaced || WAYS == 4) send_idle(4);
     end
     settle(0);
     model.positions_exact = 1;
@@ -2386,6 +2383,12 @@ module gesso_abi_tb;
       default: return 2;
     endcase
   endfunction
+`else
+  // Way of slot j of the line in relocation_revisit: ways 1 and 2 in turn
+  function automatic int line_way(int j);
+    return j % 2 == 1 ? 1 : 2;
+  endfunction
+`endif
 
   // A slot that no binding holds and that the case has not planned yet
   function automatic bit slot_unused(int way, logic [8:0] index, logic [10:0] planned[$]);
@@ -2405,6 +2408,59 @@ module gesso_abi_tb;
     return 0;
   endfunction
 
+  // Installs of a key that has no room, each with a lease clock pulse soon after the command, then lookups of every
+  // binding of the case. The holder's spare binding has a one-second lease, which each pulse lets lapse while the
+  // walk runs. Every install must fail.
+  task automatic revisit_installs(host_t key, host_t holder, host_t hosts[$], logic [31:0] addresses[$],
+                                  int installs);
+    // Above the gap to the write that restores TICK_DIV (82 core cycles) and below the count since the last pulse
+    // (351 or more), so that each pulse ticks exactly once
+    localparam logic [31:0] PULSE_DIV = 32'd150;
+    logic [31:0] status;
+    int polls;
+    int slack;
+
+    reg_write(REG_TBL_MAC_LO, key.mac[31:0]);
+    reg_write(REG_TBL_MAC_HI, {16'h0, key.mac[47:32]});
+    reg_write(REG_TBL_KEY, {11'h0, 5'(key.port), 4'h0, 12'(key.vlan)});
+    reg_write(REG_TBL_LEASE, 32'd86400);
+    reg_write(REG_TBL_ADDR0, relocation_address(21, 41, 1));
+    for (int i = 1; i < 4; i++) reg_write(REG_TBL_ADDR0 + 12'(4 * i), 32'h0);
+    for (int install = 0; install < installs; install++) begin
+      reg_write(REG_TBL_CMD, {30'h0, 2'(TABLE_INSTALL)});
+      reg_write(REG_TICK_DIV, PULSE_DIV);
+      reg_write(REG_TICK_DIV, 32'(DEFAULT_TICK - 1));
+      model.second_pulse(core_cycles);
+
+      // The spare binding's renewal waits in the learn queue until the walk ends. It is expired, so the model
+      // takes the renewal as an install over it and widens the slack of BINDINGS, which stays exact with aging off.
+      slack = model.bindings_slack;
+      if (install < installs - 1) bind_address(holder, relocation_address(21, 0, 2), 32'd1);
+      polls = 0;
+      do begin
+        reg_read(REG_TBL_CMD, status);
+        polls++;
+      end while (status[31] && polls < 200);
+      checks++;
+      if (status[31] || !status[29] || status[30])
+        fail($sformatf("walk back to its first slot, install %0d: TBL_CMD reads 0x%08h, expected fail set, hit clear",
+                       install, status));
+      model.count(COUNT_LEARN_FAIL);
+      drain();
+      model.bindings_slack = slack;
+    end
+    expect_seconds("walk back to its first slot, lease clock pulses");
+
+    // Lookups after the installs
+    foreach (hosts[i]) expect_bound(hosts[i], addresses[i]);
+    void'(send(abi_frames::ipv4_frame(holder.port, holder.vlan, holder.mac, relocation_address(21, 0, 2),
+                                      32'h0a63_0001), REASON_ADDRESS_MISMATCH));
+    void'(send(abi_frames::ipv4_frame(key.port, key.vlan, key.mac, relocation_address(21, 41, 1), 32'h0a63_0001),
+               REASON_NO_BINDING));
+    checkpoint("walk back to its first slot");
+  endtask
+
+`ifdef GESSO_ABI_W4
   // A walk that starts at the new key's way 0 slot A and draws A again at its 15th slot. Every host of a line
   // holds its own slot and has A and its two neighbours' slots, so a walk that has entered the line through A can
   // only go on along it, and its 15th host always has A. Each end of the line points back onto the line, where the
@@ -2421,9 +2477,6 @@ module gesso_abi_tb;
     localparam int INSTALLS = 24;
     localparam int PORT = 22;
     localparam int VLAN = 380;
-    // Above the gap to the write that restores TICK_DIV (82 core cycles) and below the count since the last pulse
-    // (351 or more), so that each pulse ticks exactly once
-    localparam logic [31:0] PULSE_DIV = 32'd150;
     host_t key;
     host_t holder;
     host_t clique;
@@ -2435,10 +2488,7 @@ module gesso_abi_tb;
     logic [10:0] planned[$];
     host_t hosts[$];
     logic [31:0] addresses[$];
-    logic [31:0] status;
     int owner;
-    int polls;
-    int slack;
     bit usable;
 
     usable = 0;
@@ -2543,48 +2593,125 @@ module gesso_abi_tb;
       if (model.slot_owner(w, slot_index(key, w)) < 0)
         fail($sformatf("walk back to its first slot, setup: way %0d of the new key is free", w));
 
-    // Installs of the new key, each with a lease clock pulse soon after the command
-    reg_write(REG_TBL_MAC_LO, key.mac[31:0]);
-    reg_write(REG_TBL_MAC_HI, {16'h0, key.mac[47:32]});
-    reg_write(REG_TBL_KEY, {11'h0, 5'(PORT), 4'h0, 12'(VLAN)});
-    reg_write(REG_TBL_LEASE, 32'd86400);
-    reg_write(REG_TBL_ADDR0, relocation_address(21, 41, 1));
-    for (int i = 1; i < 4; i++) reg_write(REG_TBL_ADDR0 + 12'(4 * i), 32'h0);
-    for (int install = 0; install < INSTALLS; install++) begin
-      reg_write(REG_TBL_CMD, {30'h0, 2'(TABLE_INSTALL)});
-      reg_write(REG_TICK_DIV, PULSE_DIV);
-      reg_write(REG_TICK_DIV, 32'(DEFAULT_TICK - 1));
-      model.second_pulse(core_cycles);
-
-      // The spare binding's renewal waits in the learn queue until the walk ends. It is expired, so the model
-      // takes the renewal as an install over it and widens the slack of BINDINGS, which stays exact with aging off.
-      slack = model.bindings_slack;
-      if (install < INSTALLS - 1) bind_address(holder, relocation_address(21, 0, 2), 32'd1);
-      polls = 0;
-      do begin
-        reg_read(REG_TBL_CMD, status);
-        polls++;
-      end while (status[31] && polls < 200);
-      checks++;
-      if (status[31] || !status[29] || status[30])
-        fail($sformatf("walk back to its first slot, install %0d: TBL_CMD reads 0x%08h, expected fail set, hit clear",
-                       install, status));
-      model.count(COUNT_LEARN_FAIL);
-      drain();
-      model.bindings_slack = slack;
-    end
-    expect_seconds("walk back to its first slot, lease clock pulses");
-
-    // Lookups after the installs
-    foreach (hosts[i]) expect_bound(hosts[i], addresses[i]);
-    void'(send(abi_frames::ipv4_frame(holder.port, holder.vlan, holder.mac, relocation_address(21, 0, 2),
-                                      32'h0a63_0001), REASON_ADDRESS_MISMATCH));
-    void'(send(abi_frames::ipv4_frame(key.port, key.vlan, key.mac, relocation_address(21, 41, 1), 32'h0a63_0001),
-               REASON_NO_BINDING));
-    checkpoint("walk back to its first slot");
+    revisit_installs(key, holder, hosts, addresses, INSTALLS);
     hosts.push_back(holder);
     addresses.push_back(relocation_address(21, 0, 2));
     release_all(hosts, addresses);
+    set_event_mask(16'h01fe & ~(16'h1 << EVENT_INSTALL));
+    set_ctrl(CTRL_AGING | CTRL_SCRUB);
+  endtask
+`else
+  // A walk that starts at the new key's way 0 slot A and draws A again at its 15th slot. The holder of A has the
+  // first line slot and a spare slot. Every host of the line holds its own slot and has A and the next host's slot,
+  // and the last host has the one before it instead, so a walk on the line can only go on along it. A walk from A
+  // straight onto the line holds 15 slots at the last host, where A is all that is left, and one through the spare
+  // slot holds 15 a host earlier, where A is one of two draws. The key's other slots belong to a host with an
+  // address in each of its ways, where a walk stops after a few slots.
+  //
+  // No slot is free, so every install must fail. The spare slot holds the holder's second address with a
+  // one-second lease, which the pulse of each install lets lapse while the walk runs. A walk that took A again would
+  // find the spare slot free and place the key. About one install in four starts at A and draws A at its 15th slot,
+  // so we repeat the install.
+  task automatic relocation_revisit();
+    localparam int LINE = 14;
+    localparam int INSTALLS = 16;
+    localparam int PORT = 22;
+    localparam int VLAN = 380;
+    host_t key;
+    host_t holder;
+    host_t clique;
+    host_t line[1:LINE];
+    logic [8:0] slot[1:LINE];
+    logic [8:0] spare;
+    logic [8:0] indices[WAYS];
+    logic [10:0] planned[$];
+    host_t hosts[$];
+    logic [31:0] addresses[$];
+    int owner;
+    bit usable;
+
+    usable = 0;
+    for (int attempt = 0; attempt < 16 && !usable; attempt++) begin
+      usable = 1;
+      planned.delete();
+
+      // The new key and the host of its other slots
+      key = random_host(PORT, VLAN);
+      for (int w = 0; w < WAYS; w++) begin
+        indices[w] = slot_index(key, w);
+        usable = usable && slot_unused(w, indices[w], planned);
+        planned.push_back({2'(w), indices[w]});
+      end
+      usable = usable && draw_host(PORT, VLAN, indices, 3'b110, 0, planned, clique);
+      planned.push_back({2'd0, slot_index(clique, 0)});
+
+      // Line slots, then the spare slot
+      for (int j = 1; j <= LINE; j++) begin
+        for (int i = 0; i < 32; i++) begin
+          slot[j] = 9'(random32());
+          if (slot_unused(line_way(j), slot[j], planned)) break;
+        end
+        usable = usable && slot_unused(line_way(j), slot[j], planned);
+        planned.push_back({2'(line_way(j)), slot[j]});
+      end
+      for (int i = 0; i < 32; i++) begin
+        spare = 9'(random32());
+        if (slot_unused(2, spare, planned)) break;
+      end
+      usable = usable && slot_unused(2, spare, planned);
+    end
+    checks++;
+    if (!usable) fail("walk back to its first slot, setup: no key set gives distinct free slots");
+
+    // Holder of A, then the line
+    indices[0] = slot_index(key, 0);
+    indices[1] = slot[1];
+    indices[2] = spare;
+    holder = solved_host(PORT, VLAN, indices, 3'b111);
+    for (int j = 1; j <= LINE; j++) begin
+      indices[line_way(j)] = slot[j];
+      indices[line_way(j + 1)] = j < LINE ? slot[j + 1] : slot[j - 1];
+      line[j] = solved_host(PORT, VLAN, indices, 3'b111);
+    end
+
+    // The holder takes A first. The line follows by way, so that each host finds its lower ways held, and the
+    // spare slot comes last.
+    set_ctrl(0);
+    set_event_mask(16'h01fe & ~(16'h1 << EVENT_INSTALL) & ~(16'h1 << EVENT_LEARN_FAIL) & ~(16'h1 << EVENT_RETIRE));
+    hosts = {holder};
+    addresses = {relocation_address(21, 0, 1)};
+    for (int w = 1; w < WAYS; w++)
+      for (int j = 1; j <= LINE; j++)
+        if (line_way(j) == w) begin
+          hosts.push_back(line[j]);
+          addresses.push_back(relocation_address(21, j, 1));
+        end
+    for (int a = 0; a < WAYS; a++) begin
+      hosts.push_back(clique);
+      addresses.push_back(relocation_address(21, 40, a));
+    end
+    foreach (hosts[i]) bind_address(hosts[i], addresses[i]);
+    bind_address(holder, relocation_address(21, 0, 2), 32'd1);
+    settle(0);
+    checks++;
+    for (int j = 1; j <= LINE; j++) begin
+      owner = model.slot_owner(line_way(j), slot[j]);
+      if (owner < 0 || model.entries[owner].mac != line[j].mac)
+        fail($sformatf("walk back to its first slot, setup: line slot %0d is not its host's", j));
+    end
+    owner = model.slot_owner(0, slot_index(key, 0));
+    if (owner < 0 || model.entries[owner].mac != holder.mac) fail("walk back to its first slot, setup: A is not held");
+    owner = model.slot_owner(2, spare);
+    if (owner < 0 || model.entries[owner].mac != holder.mac)
+      fail("walk back to its first slot, setup: the spare slot is not held");
+    for (int w = 1; w < WAYS; w++)
+      if (model.slot_owner(w, slot_index(key, w)) < 0)
+        fail($sformatf("walk back to its first slot, setup: way %0d of the new key is free", w));
+
+    revisit_installs(key, holder, hosts, addresses, INSTALLS);
+    hosts.push_back(holder);
+    addresses.push_back(relocation_address(21, 0, 2));
+    release_all(hosts, addresses, 1);
     set_event_mask(16'h01fe & ~(16'h1 << EVENT_INSTALL));
     set_ctrl(CTRL_AGING | CTRL_SCRUB);
   endtask
@@ -2601,9 +2728,7 @@ module gesso_abi_tb;
     relocation_dead_end();
     relocation_with_requests();
     relocation_copy_error();
-`ifdef GESSO_ABI_W4
     relocation_revisit();
-`endif
   endtask
 
   // Rate limiter

@@ -15,6 +15,32 @@ source $::env(CLOCK_TREE_BASE_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Trunk ends of more than 16 leaves
+# The trunk groups are cut at gaps between bank channels, so its last buffers
+# drive from 6 to 27 leaf drivers. In run r49 the heavy ones reached up to 112 ps
+# of output slew at SS, and clk_core's latest falling edges sat behind them. Such
+# an end is split in two across its loads, and the second half gets a buffer of
+# its own on the same parent net.
+set end_limit 16
+set ends_split 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_[a-z]+_trunk(_[0-9]+){3}$} [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[location $iterm]]
+    }
+  }
+  if {[llength $loads] <= $end_limit} continue
+  lassign [bisect $loads 1] first second
+  lassign [diamond_centre $first] x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  set input [lindex [add_driver [$inst getMaster] "[$inst getName]_split" A Y $second [diamond_centre $second]] 0]
+  $input connect [[$inst findITerm A] getNet]
+  incr ends_split
+}
+puts "Clock trunk ends: $ends_split of more than $end_limit leaves split in two"
+
 # Strap pairs: the centre between each vertical VDD strap on M5 and the VSS strap beside it
 proc strap_centres {net_name} {
   set centres {}
@@ -69,10 +95,13 @@ proc free_span {y x0 x1} {
   return 1
 }
 
-# Trunk buffers, each at the nearest free strap site within 40 um
+# Trunk buffers, each at the nearest free strap site within 10 um
 # A site must leave a micron of row on both sides, so the rails reach the
-# buffer from the strap on either hand.
-set reach [expr {40 * $dbu}]
+# buffer from the strap on either hand. With a reach of 40 um (run r49), the
+# three trunk buffers over the east bank channels went 42 um west, across a macro
+# column, and clk_core's insertion came to 353.2 ps at SS against 332.8 ps in
+# run r47. A buffer with no strap site within 10 um is left to the legalizer.
+set reach [expr {10 * $dbu}]
 set margin [expr {1 * $dbu}]
 set moved 0
 foreach inst [$block getInsts] {
@@ -103,7 +132,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 921 "No strap site within 40 um for [$inst getName]; the legalizer places it"
+    utl::warn FLW 921 "No strap site within 10 um for [$inst getName]; the legalizer places it"
     continue
   }
   lassign $best x y orient
@@ -116,4 +145,4 @@ foreach inst [$block getInsts] {
 puts "Clock trunk buffers: $moved placed on strap pairs"
 
 # The clock stage's later scripts share this scope
-unset strap_taken rows pair_centres vdd_straps vss_straps reach margin moved
+unset -nocomplain strap_taken rows pair_centres vdd_straps vss_straps reach margin moved end_limit ends_split loads first second input

@@ -4,10 +4,12 @@ Integration notes
 Gesso-ABI is delivered to the switch's top level as one hard block, ``gesso_abi``, of 202.61 x 324.176 um in ASAP7. It
 has 1,230 signal pins on its west and south edges, two supply pins on M9, and uses M1 to M7 for its own routing. These
 notes give what the integrating team needs beyond the interface document. They describe the layout of the RTL at
-commit c50d2ae, which run r46 built with ``make final`` from an empty build folder on a clean checkout of that commit
-and signed off with ``make signoff`` on the same build at commit 7d0f550. The hand-off views were written and checked
-on run r46's final database with ``make handoff`` and ``make handoff-check``. Every figure below comes from run r46
-unless the text names another run. Releases 1.1 and 1.2 hold the earlier layout, built by run r38 from commit e8497e2.
+commit 0978d6e, which run r48 built with ``make final`` from an empty build folder. Run r48 was signed off with ``make
+signoff`` on the same build with the checkout at commit 98bca45 and rtl/abi_inspect.sv kept at its 0978d6e text
+(commit a2c853a changes only a comment in it), and every flow stage found its inputs unchanged and was kept. The
+hand-off views were written and checked on run r48's final database with ``make handoff`` and ``make handoff-check``.
+Every figure below comes from run r48 unless the text names another run. Releases 1.1 and 1.2 hold the earlier layout,
+built by run r38 from commit e8497e2.
 
 Pins
 ----
@@ -16,7 +18,7 @@ Pins sit on the die edge, 0.24 um deep. The west edge holds the header link, the
 resets, the south edge the APB interface, clk_apb, its reset and the test ports. Nothing is placed on the north or east
 edge, where the table macros are flush with the core.
 
-.. list-table:: Signal pins by edge and layer (run r46)
+.. list-table:: Signal pins by edge and layer (run r48)
    :header-rows: 1
 
    * - Edge
@@ -62,9 +64,9 @@ The rising edge is read at the rising-edge flops and the macro clock pins, the f
 registers in front of the table and event-queue macros, and both edges at the four lockup latches of the scan chains.
 clk_pkt has no falling-edge sinks. The figures carry the 5% late derate of the constraints. The tree cells are SLVT,
 apart from five BUFx2 delay buffers at the clk_pkt pin that move its arrival towards clk_core's. As timed at SS, the
-mean arrival is 289.2 ps at clk_pkt's sinks and 259.5 ps at clk_core's rising-edge sinks.
+rising edge reaches clk_pkt's sinks at 274.6 to 292.2 ps and clk_core's rising-edge sinks at 240.2 to 289.1 ps.
 
-.. list-table:: Insertion delay in ps, func mode (run r46)
+.. list-table:: Insertion delay in ps, func mode (run r48)
    :header-rows: 1
 
    * - Clock
@@ -76,50 +78,51 @@ mean arrival is 289.2 ps at clk_pkt's sinks and 259.5 ps at clk_core's rising-ed
    * - clk_core
      - rising
      - 21,392
-     - 220.1 to 273.6
-     - 178.5 to 228.1
-     - 157.3 to 206.0
+     - 223.9 to 272.8
+     - 181.8 to 225.9
+     - 160.7 to 202.9
    * - clk_core
      - falling
      - 1,793
-     - 251.7 to 297.5
-     - 202.4 to 247.1
-     - 177.1 to 222.3
+     - 257.2 to 287.0
+     - 207.3 to 237.2
+     - 182.1 to 212.7
    * - clk_pkt
      - rising
      - 1,120
-     - 273.4 to 288.6
-     - 210.0 to 223.9
-     - 175.4 to 188.8
+     - 266.4 to 283.9
+     - 204.6 to 220.4
+     - 171.0 to 186.2
    * - clk_apb
      - rising
      - 257
-     - 139.7 to 156.0
-     - 110.6 to 124.6
-     - 96.0 to 108.6
+     - 139.9 to 156.0
+     - 110.9 to 124.6
+     - 96.3 to 108.7
    * - clk_apb
      - falling
      - 9
-     - 158.4 to 161.3
-     - 119.0 to 121.8
-     - 100.2 to 103.0
+     - 158.2 to 159.5
+     - 118.9 to 120.1
+     - 100.0 to 101.3
 
 Shift mode has the same figures. Its models and table are written with scan_en free, because OpenSTA passes no
 rising edge through a clock gate whose SE is held at 1, and would leave the 12,569 gated sinks unclocked.
 The timing models carry the same trees as min_clock_tree_path and max_clock_tree_path arcs on each clock pin, without
-derate (clk_core 197.1 to 260.6 ps at SS on the rising edge), which a tree builder at the top can read as the block's
+derate (clk_core 199.8 to 259.8 ps at SS on the rising edge), which a tree builder at the top can read as the block's
 pin insertion.
 
 The block was timed with each clock pin behind a BUFx2_ASAP7_75t_R, and both edges aligned at the buffers' inputs. With
-the pins' loads (2.6 fF on clk_core, 1.1 fF on clk_pkt) that buffer delays clk_core 5.6 ps more than clk_pkt at SS, and
-the block's timing of the transfers between the two rests on it. The parent must reproduce that relation, and can either
-drive each pin from a BUFx2_ASAP7_75t_R beside it, with aligned inputs, or deliver clk_core to its pin later than
-clk_pkt by the same amount. Any other offset adds to the skew between the two domains inside the block, which is 69.6 ps
-at SS as timed, against its limit of 80 ps, and would be 76.3 ps with aligned ideal edges at both pins.
+the pins' loads in the models (2.6 fF on clk_core, 1.0 fF on clk_pkt), the buffer's SS table gives clk_core 5.8 ps more
+delay than clk_pkt on the rising edge, and the block's timing of the transfers between the two rests on it. The parent
+must reproduce that relation, and can either drive each pin from a BUFx2_ASAP7_75t_R beside it, with aligned inputs, or
+deliver clk_core to its pin later than clk_pkt by the same amount. Any other offset adds to the skew between the two
+domains inside the block, which is 60.3 ps at SS as timed, against its limit of 80 ps, and would be 67.4 ps with aligned
+ideal edges at both pins.
 
 For the parent's own registers on the header link and the APB bus, the port budgets count from the mean arrival inside
 the block (see Port budgets), so those registers should be balanced to the middle of the ranges above. The specification
-asks for 350 ps of insertion at most, which every clock meets at every corner, with 311.7 ps at most as timed (the
+asks for 350 ps of insertion at most, which every clock meets at every corner, with 301.3 ps at most as timed (the
 falling edge of clk_core at SS).
 
 Resets
@@ -232,10 +235,11 @@ Hold at the header inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block assumes the worst case for hold at its header inputs: a minimum input delay of 0, counted from clk_pkt's mean
-arrival at the block's registers, as the constraints give it. An input register whose clock arrives after that mean
-then needs its port path delayed at FF, three to four delay cells for each of the 1,088 bits of hdr_data and hdr_meta.
-That is most of the "other" class of the hold-cell count, 4,423 of the 9,501 hold and delay cells. Traced through
-buffers to their first load, 3,784 hold cells sit in front of the header receiver's input registers. The class takes
+arrival at the block's registers, as the constraints give it. An input register whose clock arrives after that mean then
+needs its port path delayed at FF. Nearly every one of the 1,017 bits of hdr_data and hdr_meta that have a load inside
+the block takes three to five delay cells, most of them four (hdr_data[0] to [47] and 23 bits of hdr_meta have no load).
+That is most of the "other" class of the hold-cell count, 4,424 of the 9,577 hold and delay cells. Traced through
+buffers to their first load, 3,720 hold cells sit in front of the header receiver's input registers. The class takes
 about 1.8% of the block's standard-cell area, well inside the 10% budget.
 
 A parent that guarantees a larger minimum delay at these pins, for example from the clock-to-output delay of its own
@@ -258,7 +262,7 @@ The static IR drop limit of 2% per rail is the block's own share. It is measured
 along its whole length, so the parent's drop to the straps adds to it. The analysis takes each macro's power from its
 Liberty file at the workload's activity and adds 3 mW for each fakeram_256x128 and 1 mW for each fakeregfile_128x64.
 Each fakeram_256x128 then draws 6.3 mW and each fakeregfile_128x64 4.5 mW (84.5 mW of macros), and the whole block
-129.0 mW. The drop is 1.56% on VDD and 1.33% on VSS, within the share. Both the power and the drop are estimates,
+129.6 mW. The drop is 1.55% on VDD and 1.34% on VSS, within the share. Both the power and the drop are estimates,
 because the macros' Liberty files have a single typical view.
 
 Scan
@@ -268,7 +272,7 @@ Sixteen chains run from scan_in[i] to scan_out[i], with scan_en and test_mode at
 chain stays in one clock domain. Every scan flop has only an inverting output, so a chain with an odd number of flops
 inverts from end to end. The lockup latches do not invert. Synchronizer stages are not on the chains.
 
-.. list-table:: Scan chains (run r46)
+.. list-table:: Scan chains (run r48)
    :header-rows: 1
 
    * - Chains
@@ -326,7 +330,7 @@ Macros
 The block contains 14 macros, placed R0 or MY with their pins on one vertical M4 edge. The twelve table macros form a 2
 x 3 array of bank sites flush with the north and east core edges, and the two register files sit in the south strip.
 
-.. list-table:: Macros (run r46), lower-left corner in um
+.. list-table:: Macros (run r48), lower-left corner in um
    :header-rows: 1
 
    * - Instance
@@ -443,7 +447,7 @@ damaged view (a pin of the abstract moved 0.576 um, a setup arc of the SS model 
      - Not checked separately, and the flush check passes on the same netlist
 
 The abstract keeps the block's own shapes on every layer, widened by the layer's spacing, so the parent's router sees
-the tracks that the block leaves free, about 5 to 6% of M1, M2 and M8, 14 to 42% of M3 to M5, 66% of M6, 73% of M7
+the tracks that the block leaves free, about 5 to 6% of M1, M2 and M8, 14 to 41% of M3 to M5, 67% of M6, 73% of M7
 and 79% of M9. The abstract merges the M8 mesh into one obstruction over the core.
 
 The kit's extraction rules hold a single corner, so one SPEF serves SS, TT and FF, as in the sign-off run. It equals the
@@ -457,7 +461,7 @@ the check requires an arc at every scan port in them (32 of 32 at SS and FF).
 
 The models hold nominal delays. write_timing_model applies neither the derates nor the clock uncertainty of the
 constraints, so the parent applies its own to the block's arcs. Each output has only one clock-to-output arc, the late
-one. For verdict_data[3] the early arrival is 16.7 to 17.4 ps shorter at SS and 8.9 to 9.2 ps at FF, so a hold check
+one. For verdict_data[3] the early arrival is 18.1 ps shorter at SS and 9.6 ps at FF, so a hold check
 at the parent on a path from the block's outputs reads that much too optimistic. The parent should keep that margin on
 those paths, or time them flat with the netlist and the SPEF.
 
@@ -465,16 +469,16 @@ The check compares, at SS and FF, the func model with the block's own timing of 
 and the flow's extraction with the clock uncertainty and the derates set to zero. It compares setup and hold of
 hdr_data[512] (a west-edge register of clk_pkt) and of apb_paddr[2] (the worst of several clk_apb registers), and the
 clock-to-output delay of verdict_data[3] at 5 fF plus the model pin's own capacitance. The setup and hold arcs
-agree to 0.01 ps and the clock-to-output arcs to 0.46 ps, under the tolerance of 2 ps.
+agree to 0.01 ps and the clock-to-output arcs to 0.36 ps, under the tolerance of 2 ps.
 
 Sign-off status
 ---------------
 
-The block is signed off: run r46 gives SIGNOFF PASS with 28 checks passing, and our own checks pass. Setup and hold
-meet their limits in both modes at every corner, with 2.2 ps of setup slack at SS and 6.0 ps of hold slack at FF, and
+The block is signed off: run r48 gives SIGNOFF PASS with 28 checks passing, and our own checks pass. Setup and hold
+meet their limits in both modes at every corner, with 2.0 ps of setup slack at SS and 4.2 ps of hold slack at FF, and
 slew, clock slew, insertion, skew and IR drop meet theirs. The DRC deck checks 139 of the die's 693 windows, so a full
 DRC at the top can find more. Whole-die probes of the two classes that the sign-off has found before (V1 and M3 corner
-spacing) found none on the layout of runs r35 and r36, and have not been run on run r46's layout. There the flow's
+spacing) found none on the layout of runs r35 and r36, and have not been run on run r48's layout. There the flow's
 corner check leaves no corner item between two nets on M2 and M3. These items touch the integration:
 
 - The timing models carry only the late clock-to-output delay (see Hand-off views).

@@ -520,3 +520,14 @@ run ecc and in the model tests, runs r48 and r49).
      - 0; sign-off drc passes
      -
      - r47_w4_repaired_rtl.rst
+   * - r48
+     - gesso_abi on the RTL of commit 0978d6e: ``make final`` from an empty build folder (the repair stage on the
+       flow of commit 98bca45), then ``make signoff``: SIGNOFF PASS (28 checks), our checks pass
+     - 3
+     - 87,980 synthesized; 91,800 placed
+     - +2.0 / 0 (sign-off, SS)
+     - +4.2 (sign-off)
+     - 0
+     - 0; sign-off drc passes
+     - 17,888.7 (sign-off); hold cells 3.90%
+     - r48_w3_final_rtl.rst

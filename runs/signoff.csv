@@ -1,20 +1,20 @@
 name,figure,value
 gesso_abi,bench_mpps,390.3
 gesso_abi,bench_verdict_latency,4
-gesso_abi,cell_area_um2,17600.3
+gesso_abi,cell_area_um2,17888.7
 gesso_abi,core_area_um2,63388.7
 gesso_abi,die_area_um2,65681.3
 gesso_abi,excepted_endpoints,2522
 gesso_abi,exceptions,13
-gesso_abi,hold_slack_ns,0.005775
+gesso_abi,hold_slack_ns,0.004222
 gesso_abi,max_delays_ns,13.4133
 gesso_abi,multicycles,1
 gesso_abi,period_ns,0.853333
-gesso_abi,power_mw,128.107
-gesso_abi,setup_slack_ns,0.002088
-gesso_abi,synth_cells,85825
-gesso_abi,timed_endpoints,102998
-gesso_abi,wire_length_um,1.2388e+06
+gesso_abi,power_mw,129.56
+gesso_abi,setup_slack_ns,0.002041
+gesso_abi,synth_cells,87980
+gesso_abi,timed_endpoints,104166
+gesso_abi,wire_length_um,1.24259e+06
 gesso_abi_w4,bench_mpps,390.3
 gesso_abi_w4,bench_verdict_latency,4
 gesso_abi_w4,cell_area_um2,19438.9

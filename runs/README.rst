@@ -531,3 +531,14 @@ run ecc and in the model tests, runs r48 and r49).
      - 0; sign-off drc passes
      - 17,888.7 (sign-off); hold cells 3.90%
      - r48_w3_final_rtl.rst
+   * - r49
+     - gesso_abi_w4 on the RTL of commit 0978d6e, trunk buffers on strap pairs, hold swaps after routing: SIGNOFF PASS
+       (28 checks), clock check 16 misses (insertion 353.2 ps, skew up to 100.5 ps)
+     - 4
+     - 94,800 synthesized; 119,083 placed
+     - +2.2 / 0 (sign-off, SS)
+     - +1.0 (sign-off)
+     - 0
+     - 0; sign-off drc passes
+     - 19,708.7 (sign-off); hold cells 4.71%
+     - r49_w4_final_rtl.rst

@@ -796,3 +796,9 @@ read 316.7 ps against its final 292.6 ps. So we expect about 335 ps at SS after 
 about 60 ps of skew inside clk_core and about 65 ps between clk_core and clk_pkt (design review, W1 and W2). The
 released block keeps its own rules, and its tree is unchanged.
 
+Two more rules hold at WAYS = 4 (flow/clock_trunk_straps.tcl). Each trunk buffer sits on an M5 VDD and VSS strap pair
+where one has room within 10 um of its place, because a BUFx24 left at a row end beside a macro, 1.6 um from a strap,
+gave the worst static drop of run r47 (2.01%). And a last-level buffer of more than 16 leaves is split in two on the
+same parent net, because at 27 leaves (165 fF) its slew of 112 ps at SS made the clock gates behind it the latest
+clk_core sinks of run r49.
+

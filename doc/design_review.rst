@@ -380,8 +380,8 @@ detailed routing.
        clk_pkt's falling edge now starts under clk_core's. Aimed 15 ps under the prediction (runs r47 and r49),
        clk_pkt came where it was aimed, and the miss moved to clk_core's own spread (84 to 88 ps): trunk ends of up to
        27 leaves, and in run r49 trunk buffers that the strap placement moved across a macro column. Run r50 splits
-       the ends over 16 leaves and keeps each trunk buffer within 10 um of its place: on its repaired route only the
-       falling-edge pair skew at FF is over 80 ps (85.2 ps). Open: that figure, and run r50's sign-off.
+       the ends over 16 leaves and keeps each trunk buffer within 10 um of its place: at its sign-off only the
+       falling-edge pair skew at FF is over 80 ps (85.2 ps). Open: that figure.
      - checks/clock_measure.tcl on runs r41, r44, r47, r49 and r50
 
 The other cases worked showed no fault:

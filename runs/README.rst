@@ -543,13 +543,13 @@ run ecc and in the model tests, runs r48 and r49).
      - 19,708.7 (sign-off); hold cells 4.71%
      - r49_w4_final_rtl.rst
    * - r50
-     - gesso_abi_w4 from the clock tree at commit 8e7b7c8 (trunk ends split at 16 leaves, 10 um strap reach): clock
-       check on the repaired route, one figure over 80 ps (pair skew 85.2 ps, falling edge, FF); sign-off not yet run
+     - gesso_abi_w4 from the clock tree at commit 8e7b7c8 (trunk ends split at 16 leaves, 10 um strap reach): SIGNOFF
+       PASS (28 checks), clock check 2 misses (pair skew 85.2 ps, falling edge, FF)
      - 4
-     - 94,800 synthesized
-     - +2.0 / 0 (flow, after the repair)
-     - +2.6 (flow, after the repair)
+     - 94,800 synthesized; 118,894 placed
+     - +2.0 / 0 (sign-off, SS)
+     - +1.1 (sign-off)
      - 0
-     - 0
-     -
+     - 0; sign-off drc passes
+     - 19,698.7 (sign-off); hold cells 4.64%
      - r50_w4_split_trunk_ends.rst

@@ -1,5 +1,5 @@
-r50: gesso_abi_w4 with trunk ends split and a 10 um strap reach
-===============================================================
+r50: gesso_abi_w4 with trunk ends split and a 10 um strap reach, SIGNOFF PASS, one clock figure over
+====================================================================================================
 
 Run r50 is ``make final LEVEL=gesso_abi_w4`` on a clean checkout of commit 8e7b7c8, in a copy of run r49's build
 folder, with an empty HOME. Synthesis, floorplan and placement have the same inputs as in run r49 and were kept by
@@ -58,4 +58,29 @@ The placement estimate of the clock stage (clk_core 293.7 to 377.3 ps at SS) bar
 380.4 ps), though the routed figures moved by 14 to 15 ps. That estimate does not predict the routed tree at this
 level.
 
-The sign-off of this layout follows in this record once it has run.
+With the checkout moved to commit 3b2f1f5 (documents and run records only after 8e7b7c8), every stage kept its key,
+and ``make signoff LEVEL=gesso_abi_w4 NUM_CORES=14`` on the build gives::
+
+  SIGNOFF PASS gesso_abi_w4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... synth_cells=94800 ... power_mw=159.7 setup_slack_ns=0.002046 hold_slack_ns=0.001102
+  CHECK xprop PASS 0 unknown_samples
+  CHECK vt_share PASS 7.76 pct
+  CHECK utilization PASS 52.55 pct
+  CHECK scan_flush PASS 0 failing_chains
+  CHECK clock_measure FAIL 2 misses
+  CHECK hold_cells PASS 4.64 pct
+
+The clock check on the final database reads the figures above, and the two misses are the falling-edge pair skew at
+FF, 85.2 ps in func and 85.0 ps in shift. The worst static drop is 1.18% (VDD, at clk_core_trunk_3_2, one of the
+buffers that the legalizer placed) against 1.15% in run r49, and the clock pin slew at TT is 34.3 ps at worst.
+
+Hold and delay cells by cause (checks/hold_cells.tcl)::
+
+  cause            cells        um2   share
+  clock_crossing    3121     227.52   1.16%
+  macro_pins           2       0.15   0.00%
+  scan              4624     337.09   1.71%
+  other             4801     349.99   1.78%
+  hold cells 12548, 914.75 um2 of 19698.69 um2 standard-cell area (4.64%), limit 10%
+
+Not run on this layout: ``make handoff``, ``signoff run --release``.

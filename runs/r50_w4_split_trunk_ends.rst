@@ -83,4 +83,7 @@ Hold and delay cells by cause (checks/hold_cells.tcl)::
   other             4801     349.99   1.78%
   hold cells 12548, 914.75 um2 of 19698.69 um2 standard-cell area (4.64%), limit 10%
 
-Not run on this layout: ``make handoff``, ``signoff run --release``.
+``make handoff handoff-check LEVEL=gesso_abi_w4 NUM_CORES=8`` on the same build then passed: LEF PASS, Liberty PASS,
+32 of 32 scan ports with arcs in the SS and FF shift models. Its insertion step reports the clock check's miss as an
+error that the target ignores. doc/integration.rst still gives run r44's four-way figures. Not run on this layout:
+``signoff run --release``.

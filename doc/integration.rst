@@ -488,12 +488,13 @@ Four-way derivative
 
 ``gesso_abi_w4`` is the same RTL at WAYS = 4, with 16 table macros and 2,048 slots, as a block of its own that can sit
 beside ``gesso_abi`` in one chip. Its interface, clocking, resets, port budgets and constraints are those above. These
-notes give what differs, from run r44 (``make signoff LEVEL=gesso_abi_w4`` from an empty build folder on a clean
-checkout of commit e2dd6d6). Its views were written with ``make handoff LEVEL=gesso_abi_w4`` into build/handoff_w4 and
-checked with ``make handoff-check LEVEL=gesso_abi_w4``: the abstract equals the GDS, every scan port has arcs in the
-SS and FF shift models, and the func models agree with the layout's own timing to 0.33 ps. The block is not signed off: the
-sign-off command passes, but our clock check finds 86.6 ps (TT) and 95.3 ps (FF) of skew between clk_core and
-clk_pkt sinks on the falling edge, against 80 ps.
+notes give what differs, from run r50, the layout of the RTL of commit 0978d6e (``make final LEVEL=gesso_abi_w4`` on
+a clean checkout of commit 8e7b7c8, and ``make signoff LEVEL=gesso_abi_w4`` on the same build). Its views were written
+with ``make handoff LEVEL=gesso_abi_w4`` into build/handoff_w4 and checked with ``make handoff-check
+LEVEL=gesso_abi_w4``: the abstract equals the GDS, every scan port has arcs in the SS and FF shift models, and the func
+models agree with the layout's own timing. The block is not signed off: the sign-off command passes, but our clock
+check finds 85.2 ps of skew between clk_core and clk_pkt sinks on the falling edge at FF (85.0 ps in shift mode),
+against 80 ps. Every other clock figure is within its limit, the falling edge at TT with 72.0 ps.
 
 The die is 221.616 x 354.586 um and the core 2.16 to 219.456 um by 2.16 to 352.08 um. The pins keep their edges,
 layers and order. The header pins run from hdr_data[0] at y = 351.888 um down to hdr_meta[63] at 2.304 um, and the
@@ -501,41 +502,11 @@ controls lie between y = 183.552 and 190.800 um, with clk_core at 183.888 um and
 edge the APB pins lie between x = 24.384 and 110.256 um, with clk_apb at 73.008 um, and the scan ports between x =
 8.448 and 213.120 um.
 
-.. list-table:: Insertion delay in ps, func mode, ideal edge at the pin (run r44, build/handoff_w4)
-   :header-rows: 1
+The insertion delays of each clock edge, with the pin driven by an ideal edge, are in the view
+gesso_abi_w4.insertion.txt. At SS in func mode the latest sinks of clk_core, clk_pkt and clk_apb are reached at 338.8,
+309.0 and 175.4 ps (our clock check on run r50's database).
 
-   * - Clock
-     - Edge
-     - Sinks
-     - SS
-     - TT
-     - FF
-   * - clk_core
-     - rising
-     - 22,232
-     - 240.3 to 301.5
-     - 195.1 to 254.2
-     - 172.4 to 233.5
-   * - clk_core
-     - falling
-     - 2,345
-     - 271.0 to 326.2
-     - 221.1 to 273.4
-     - 195.4 to 247.1
-   * - clk_pkt
-     - rising
-     - 1,119
-     - 240.0 to 255.1
-     - 187.6 to 201.0
-     - 159.4 to 172.2
-   * - clk_apb
-     - rising
-     - 257
-     - 141.6 to 151.6
-     - 112.3 to 121.0
-     - 97.6 to 105.6
-
-clk_pkt's root has three BUFx2 delay buffers. Its sinks sit at the early end of clk_core's range, so the parent should
+clk_pkt's root has five BUFx2 delay buffers. Its sinks sit at the early end of clk_core's range, so the parent should
 keep the two pins' edges aligned as for the released block, and must not add delay to clk_core.
 
 The twelve table macros of the released block become sixteen, in eight of the nine bank sites of a 3 x 3 array
@@ -545,8 +516,8 @@ flush with the north and east core edges, with the south-west site left open for
 and 80.801 um (MY), y = 2.16 um, where each covers two straps of each supply net.
 
 The supply pins are ten VDD and ten VSS M9 straps, 1.6 um wide and 21.6 um apart in pairs, VSS at x = 6.76 um and VDD
-at 9.96 um first. The block draws 159.2 mW, 109.6 mW of it in the macros, and its static drop is 1.46% (estimates, as
-the macros' Liberty files have a single typical view). The sixteen scan chains are fourteen clk_core chains of 1,753
-flops, one clk_pkt chain of 1,116 and one clk_apb chain of 251, so shifting takes 1,753 cycles. Chains 0 to 13 and 15
+at 9.96 um first. The block draws 159.7 mW, and its static drop is 1.18% on VDD (estimates, as
+the macros' Liberty files have a single typical view). The sixteen scan chains are fourteen clk_core chains of 1,772 or 1,773
+flops, one clk_pkt chain of 1,117 and one clk_apb chain of 251, so shifting takes 1,773 cycles. Chains 1 to 6 and 8 to 15
 invert from end to end. The views carry the level's name: gesso_abi_w4.gds, .lef, .v, .spef, .func.sdc, .shift.sdc,
 .insertion.txt, .scan_chains.txt and gesso_abi_w4_func_SS.lib to gesso_abi_w4_shift_FF.lib.

@@ -490,9 +490,10 @@ Four-way derivative
 beside ``gesso_abi`` in one chip. Its interface, clocking, resets, port budgets and constraints are those above. These
 notes give what differs, from run r50, the layout of the RTL of commit 0978d6e (``make final LEVEL=gesso_abi_w4`` on
 a clean checkout of commit 8e7b7c8, and ``make signoff LEVEL=gesso_abi_w4`` on the same build). Its views were written
-with ``make handoff LEVEL=gesso_abi_w4`` into build/handoff_w4 and checked with ``make handoff-check
+by run r51, which built the same layout again from an empty build folder and printed run r50's figures at every stage,
+with ``make handoff LEVEL=gesso_abi_w4`` into build/handoff_w4, and checked with ``make handoff-check
 LEVEL=gesso_abi_w4``: the abstract equals the GDS, every scan port has arcs in the SS and FF shift models, and the func
-models agree with the layout's own timing. The block is not signed off: the sign-off command passes, but our clock
+models agree with the layout's own timing to 0.38 ps. The block is not signed off: the sign-off command passes, but our clock
 check finds 85.2 ps of skew between clk_core and clk_pkt sinks on the falling edge at FF (85.0 ps in shift mode),
 against 80 ps. Every other clock figure is within its limit, the falling edge at TT with 72.0 ps.
 
@@ -502,11 +503,51 @@ controls lie between y = 183.552 and 190.800 um, with clk_core at 183.888 um and
 edge the APB pins lie between x = 24.384 and 110.256 um, with clk_apb at 73.008 um, and the scan ports between x =
 8.448 and 213.120 um.
 
-The insertion delays of each clock edge, with the pin driven by an ideal edge, are in the view
-gesso_abi_w4.insertion.txt. At SS in func mode the latest sinks of clk_core, clk_pkt and clk_apb are reached at 338.8,
-309.0 and 175.4 ps (our clock check on run r50's database).
+.. list-table:: Insertion delay in ps, func mode, ideal edge at the pin (run r50's layout, views of run r51, build/handoff_w4)
+   :header-rows: 1
 
-clk_pkt's root has five BUFx2 delay buffers. Its sinks sit at the early end of clk_core's range, so the parent should
+   * - Clock
+     - Edge
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - rising
+     - 22,510
+     - 242.7 to 312.0
+     - 199.0 to 260.7
+     - 177.1 to 236.4
+   * - clk_core
+     - falling
+     - 2,345
+     - 268.8 to 324.3
+     - 219.7 to 273.5
+     - 194.5 to 248.0
+   * - clk_pkt
+     - rising
+     - 1,120
+     - 270.0 to 300.1
+     - 206.1 to 233.1
+     - 171.3 to 197.0
+   * - clk_apb
+     - rising
+     - 257
+     - 140.2 to 157.3
+     - 111.3 to 125.8
+     - 96.6 to 109.9
+   * - clk_apb
+     - falling
+     - 9
+     - 157.5 to 158.7
+     - 118.2 to 119.2
+     - 99.4 to 100.3
+
+Shift mode has the same figures. With the pins driven by an ideal edge, the falling-edge skew between clk_core and
+clk_pkt sinks is 81.4 ps at FF.
+
+clk_pkt's root has five BUFx2 delay buffers. Its sinks sit inside clk_core's rising-edge range at SS and at its early
+end at FF, so the parent should
 keep the two pins' edges aligned as for the released block, and must not add delay to clk_core.
 
 The twelve table macros of the released block become sixteen, in eight of the nine bank sites of a 3 x 3 array
@@ -516,7 +557,7 @@ flush with the north and east core edges, with the south-west site left open for
 and 80.801 um (MY), y = 2.16 um, where each covers two straps of each supply net.
 
 The supply pins are ten VDD and ten VSS M9 straps, 1.6 um wide and 21.6 um apart in pairs, VSS at x = 6.76 um and VDD
-at 9.96 um first. The block draws 159.7 mW, and its static drop is 1.18% on VDD (estimates, as
+at 9.96 um first. The block draws 159.7 mW, 109.6 mW of it in the macros, and its static drop is 1.18% on VDD (estimates, as
 the macros' Liberty files have a single typical view). The sixteen scan chains are fourteen clk_core chains of 1,772 or 1,773
 flops, one clk_pkt chain of 1,117 and one clk_apb chain of 251, so shifting takes 1,773 cycles. Chains 1 to 6 and 8 to 15
 invert from end to end. The views carry the level's name: gesso_abi_w4.gds, .lef, .v, .spef, .func.sdc, .shift.sdc,

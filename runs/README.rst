@@ -553,3 +553,14 @@ run ecc and in the model tests, runs r48 and r49).
      - 0; sign-off drc passes
      - 19,698.7 (sign-off); hold cells 4.64%
      - r50_w4_split_trunk_ends.rst
+   * - r51
+     - gesso_abi_w4 at commit e2408c9 from an empty build folder with run r50's thread counts, to rebuild its lost build
+       folder: every figure of run r50's record printed again; ``make handoff handoff-check`` passes
+     - 4
+     - 94,818 synthesized (synthesis statistics)
+     - +2.0 (repair stage, SS)
+     - +2.6 (repair stage)
+     - 0
+     - 0 (detailed route)
+     - not measured
+     - r51_w4_rebuild_views.rst
